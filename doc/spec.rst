@@ -1,0 +1,825 @@
+=====================
+rp_tile specification
+=====================
+
+rp_tile is the range partitioner of the sort offload chip. The chip carries
+eight of these tiles, one behind each pair of memory channels, and each tile
+splits the rows of a database table into 256 key ranges ahead of a merge sort.
+A row is 128 bits wide. Its low 64 bits are the key, already normalized for
+unsigned compare, and its high 64 bits are a pointer to the row.
+
+Rows arrive four to a 512-bit beat and move west to east through the tile.
+Each of four search lanes takes one row a cycle and walks it down its own copy
+of a binary tree of 255 splitters. The top five levels of the tree sit in
+flops and the last three in small two-clock register files. The bucket number
+that comes out of the tree steers the row into one of sixteen 256x128
+single-port SRAM banks. Every bucket owns one fill of 16 rows in the banks,
+striped over the four banks of its group. An arbitration stage gives each bank
+one access per cycle and keeps every bucket's rows in arrival order. When a
+fill is complete, a flush reader reads it back and sends it out as four beats
+on the output stream, with the bucket number in the user field. At the end of
+a batch the reader flushes every bucket that still holds rows.
+
+Software writes the splitters, opens the input and reads counters over a
+register ring that runs on its own 100 MHz clock. The ports, stream formats,
+registers and their rules are specified in the *rp_tile interface* document,
+and we do not repeat them here.
+
+The tile is one flat block on ASAP7 with a seven-layer metal stack (M1 to M7),
+clocked at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C). It holds about
+25,000 flops, 16 banks and 12 register files, and we expect about 80,000 to
+95,000 cells. No synthesis, placement or simulation of the design has been run
+yet, so every size, delay and power figure below is an estimate.
+
+
+Modules
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Contents
+   * - ``rp_tile``
+     - Top level, instances and wiring only
+   * - ``rp_reset_sync``
+     - Reset synchronizer, one for each clock domain
+   * - ``rp_in_stage``
+     - Input register, gearbox for fewer than four lanes, batch control
+   * - ``rp_lane``
+     - One search lane (``LANES`` instances)
+   * - ``rp_bucket_engine``
+     - Groups the six units below
+   * - ``rp_slot_assign``
+     - Slot assignment for the 256 buckets
+   * - ``rp_lane_queue``
+     - Queue and write register of one lane (``LANES`` instances)
+   * - ``rp_bank_arbiter``
+     - Bank grants
+   * - ``rp_bank``
+     - Write and address selects and the SRAM of one bank (16 instances)
+   * - ``rp_flush_reader``
+     - Flush reader and its window of output beats
+   * - ``rp_out_stage``
+     - Output register and reset marker
+   * - ``rp_config``
+     - Register ring, configuration registers and handshakes, with
+       ``rp_ring_node`` and ``rp_counters`` inside
+   * - ``rp_sync_bit``
+     - Two-flop synchronizer for a single bit
+   * - ``rp_clock_gate``
+     - Clock gate wrapper around ``ICGx2_ASAP7_75t_L``
+   * - ``rp_ram_256x128``
+     - Wrapper of the bank SRAM ``fakeram_256x128``
+   * - ``rp_regfile_64x64``, ``rp_regfile_128x64``
+     - Wrappers of the splitter register files ``fakeregfile_64x64`` and
+       ``fakeregfile_128x64``
+
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper.
+The six units of the bucket engine are described below at the level of their
+operation. The cycle-by-cycle behaviour, the protocol between them and the
+results of its model checking are in the *Bucket engine* document.
+
+
+Units
+=====
+
+Input stage
+-----------
+
+``rp_in_stage`` registers each beat in cycle 0. With four lanes, row i of
+the beat goes to lane i. With two or three lanes, a gearbox hands out
+``LANES`` rows a cycle in arrival order, so peak throughput is still one row
+per lane per cycle, and ``tlast`` takes effect only after the gearbox has
+drained. The stage sends an end-of-batch marker down the lanes with the last
+group of rows of a batch, or alone when the ``tlast`` beat is empty.
+
+The stage also holds the batch control: a ``batch_open`` flop, a flag that
+keeps the input closed after ``tlast``, the ``s_axis_tready`` flop and the
+quiesce acknowledge. ``batch_open`` is set by the first beat taken and cleared
+when the batch's end beat transfers on ``m_axis``, which the stage sees
+directly at the port. ``s_axis_tready`` comes from a flop, so the stage
+decides one cycle ahead whether it will have room for a beat, taking into
+account that ``advance`` can hold the pipeline.
+
+Search lanes
+------------
+
+Each lane holds its own copy of the splitters and walks one key a cycle down
+the tree, carrying the 128-bit row beside it. Levels 0 to 4 (31 splitters) are
+flops in the core domain. In cycle 1 a lane compares the key with the root and
+with both level-1 splitters at once and selects the result, and in cycles 2 to
+4 it selects the splitter of levels 2, 3 and 4 by the path so far and compares.
+
+Levels 5, 6 and 7 sit in register files read on ``clk`` and written on
+``ring_clk``: a ``fakeregfile_64x64`` of which level 5 uses words 0 to 31, a
+second ``fakeregfile_64x64`` for level 6, and a ``fakeregfile_128x64`` for
+level 7. Each of these levels takes two cycles, one to register the read
+address and one to read the splitter and compare. The word read is the node
+number, which is the path so far. The lane presents its row, bucket and the
+end marker in cycle 10.
+
+The whole search pipeline, with the input register, moves on one registered
+signal, ``advance``, from the bucket engine, and holds when it is low. While it
+holds, each register file's read address is taken from the row in that
+level's data stage and not from the row behind it, so the repeated read
+returns the held row's splitter.
+
+All lanes' copies of a splitter are written together. The register files are
+written straight from the ring domain. Flop splitters are written in the core
+domain by a one-cycle pulse that ends a handshake from the ring.
+
+Slot assignment
+---------------
+
+Slot assignment takes two cycles, a read in cycle 11 and an update in cycle 12
+that forwards its result to the next beat. For every bucket it keeps two
+counts modulo 32, the rows assigned and the rows freed by the reader. Rows of
+one cycle take consecutive slots of their bucket in lane order, so the slots
+of a bucket follow arrival order.
+
+Slot j of bucket b lives in group b[1:0], in bank j[1:0] of that group, at word
+{b[7:2], j[3:2]}. For example, slot 9 of bucket 0x2D is in group 1, bank 1 of
+the group (bank 5 overall), word 0x2E. The four slots of one output beat are
+in the four banks of the group at one word, so a fill is written and read
+without two of its beats' rows meeting on a bank.
+
+A row whose slot still holds an unread row of the previous fill is not
+refused. It goes into its lane queue marked ineligible and waits. Its
+eligibility is decided in cycle 12, when its queue entry is written, from the
+freed count as it is then plus any slot freed in that cycle, and again in
+every cycle in which a stall holds it there. Once in the queue, an entry is
+woken by the reader's announcements of freed slots, which also match an entry
+written in the same cycle. When a bucket's 16th row since its last flush is
+assigned, a full flush becomes pending for the bucket. At most two can be
+pending, told apart by a fill parity bit.
+
+Lane queues
+-----------
+
+Each lane has a queue of four entries and a write register. An entry holds the
+row, its bucket, slot, word, fill parity and an eligible bit. In every cycle
+the lane registers one request, for its oldest eligible entry (cycle 13). The
+bank's grant comes back in the same cycle (cycle 14), and the lane moves the
+granted entry into its write register (row, bank and word) and registers its
+next request. The engine lowers ``advance`` when any lane queue could
+overflow.
+
+Bank arbitration
+----------------
+
+Each bank grants one access per cycle, in the cycle its requests arrive. It
+takes the lane requests round robin and then the reader, and an aging override
+gives the reader the bank when it has waited too long, so the reader is never
+starved. The grant is registered, and in the next cycle it selects one lane's
+write register (128 data bits and the word) for its bank. That registered
+grant fans out to the 128 data selects of its bank.
+
+Banks
+-----
+
+Sixteen banks, each a ``fakeram_256x128`` behind its write and address
+selects. Group g holds banks 4g to 4g+3. The banks hold 4,096 rows, one fill
+of 16 rows for each of the 256 buckets.
+
+Flush reader
+------------
+
+The reader takes pending fills in order for each bucket. It starts a fill only
+when no row of that fill is still in flight. It checks this by comparing the
+fill's bucket and parity with every lane queue entry and lane write register,
+so it cannot read a slot before its row has been written. A window of four
+512-bit beat registers is filled row by row, each row read whenever its bank
+is free. Beats leave in order, and each beat frees its four slots.
+
+After a ``tlast`` beat the input stays closed. Once the input register, the
+search pipeline and the lane queues are empty, the reader flushes every
+partial bucket, and the last beat of the batch carries the end flag. The input
+opens again when that beat has left.
+
+Output stage
+------------
+
+``rp_out_stage`` is the registered ``m_axis`` interface next to the east pins.
+After every core reset its first beat is the reset marker.
+
+Register ring and configuration
+-------------------------------
+
+``rp_ring_node`` is the ring node, a 96-bit input register and a 96-bit output
+register on ``ring_clk`` with the request decode between them. ``rp_config``
+holds the CONTROL and STATUS registers, the armed rule, the staging register
+for flop splitter writes and the ring halves of three four-phase handshakes.
+``rp_counters`` counts in the core domain and copies its five counters into
+held registers when a snapshot is requested.
+
+
+Pipeline and latency
+====================
+
+Cycle 0 ends with the edge at which the beat transfers. Each later cycle's
+work is registered at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - 0
+     - Beat transfers into the input register
+   * - 1
+     - Levels 0 and 1: three comparators and a select
+   * - 2 to 4
+     - Levels 2 to 4: select the splitter by the path, compare
+   * - 5 to 10
+     - Levels 5 to 7, two cycles each: read address to the register file,
+       then read data and compare
+   * - 11, 12
+     - Slot assignment, read and then update, with the queue entry written
+       in cycle 12
+   * - 13
+     - Lane request registered
+   * - 14
+     - Bank grant decided and registered, and the granted row moved into the lane
+       write register
+   * - 15
+     - Write select drives the bank, which writes the row at the end of the
+       cycle
+
+A row is written 15 cycles after its beat transfers when no other request
+stands in its way. The limit is 16, because the upstream credit window is sized
+to it, so one cycle is spare. The testbench measures this figure at the ports
+as the interface document describes.
+
+
+Throughput
+==========
+
+At peak the tile takes one beat a cycle, which happens when the four rows of
+each beat go to four different banks and no row waits for a slot. Sustained
+throughput is lower for four reasons: rows of different lanes that meet on a
+bank, the reader's share of the banks, rows waiting for their slot, and the
+flush at the end of a batch, during which the input is closed.
+
+We define sustained throughput over one batch of 65,536 rows with keys spread
+evenly over the buckets, from the first beat taken to the batch's end beat,
+flush included, as the interface document states. When the design was
+planned, a cycle-level model of the arbitration, with lane queues of four
+entries and a window of four beats, gave an estimate of about 0.84 rows per
+lane per cycle inside such a batch.
+The flush adds about 576 output beats. Each of the 256 buckets is left with 0
+to 15 rows, which take 2.25 beats on average. Taking one beat a cycle for the
+flush, the batch takes about 65,536 / (4 x 0.84) + 576, or about 20,100
+cycles, which is about 0.82 rows per lane per cycle against the goal of 0.8.
+The reference model is to repeat this estimate and the workload run to
+measure the RTL. Neither has been run yet.
+
+The batch size matters. A batch of 4,096 rows would take about 1,219 + 576
+cycles and reach only about 0.57, which is why the figure is defined over a
+large batch. At 0.8 the output port is busy 80% of the time inside a batch, so
+the reader must keep up with the port. If the RTL misses 0.8, the planned
+remedies are a window of eight beats, or a flush that overlaps the start of the
+next batch.
+
+
+Clocks and clock gating
+=======================
+
+``clk`` (689.6 ps) drives everything but the ring and the write side of the
+register files. ``ring_clk`` (10 ns, asynchronous to ``clk``) drives the ring
+node, the configuration registers, the staging register and the write ports
+of the register files. In scan shift both clocks run at 10 ns.
+
+Every register bank of eight or more bits that has a load enable sits behind
+an ``rp_clock_gate``. That includes the splitter flops, which are written only
+between batches, the pipeline registers of the lanes, the queue entries and
+the window. The gate's enable is the load condition ORed with the domain's
+reset, so that a synchronous reset reaches gated registers. Its test enable is
+``scan_en``, which makes every gate transparent during scan shift.
+
+Signals cross between the domains in two ways only. A single bit crosses
+through an ``rp_sync_bit``, whose first stage feeds nothing but its second.
+Wider data crosses only as held data, stable for at least two cycles of the
+receiving clock before a synchronized four-phase request or acknowledge lets
+the other side use it. The crossings are these:
+
+* CONTROL.enable into the core, and the ``core_reset`` flag and the quiesce
+  acknowledge into the ring,
+* the request and acknowledge of three handshakes, for a flop splitter write,
+  a snapshot and a ``core_reset`` clear,
+* the staging register (heap index and 64-bit value) into the core, and the
+  held counter copies into the ring.
+
+The register files are written on ``ring_clk`` and read on ``clk``. Their
+words change only while no batch is open, so a read never overlaps a write of
+the same word with a result that matters. Every crossing is constrained with a
+maximum delay, measured without clock latency, of one period of the receiving
+clock, and has no hold check.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the ports. Each domain has an
+``rp_reset_sync`` of two flops, whose output is an active-high reset for that
+domain. Every flop resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. Data registers that need no reset (rows, keys, splitters
+and memory data) have none.
+
+A reset of one domain alone leaves the other running. The core reset drops the
+rows and the open batch but keeps the splitters, and sets the sticky
+``core_reset`` flag that keeps the input closed until software has cleared it.
+The ring reset clears the ring's registers, and with them ``enable``, so no new
+batch starts, while an open batch runs to its end. The exact timing and
+outcome of each reset at the ports are given in the interface document.
+
+All three handshakes are four-phase, with request and acknowledge both reset
+to 0. So a reset on either side cannot create a request, and a request
+still high after a core reset is simply acted on again. That is harmless for a
+splitter write or a snapshot. A clear request that is still high when the
+core's reset ends is acknowledged without clearing, so it cannot erase the
+record of the reset that just happened. After every core reset the output
+stage sends the reset marker, which lets the downstream block close a bucket
+that the reset cut short.
+
+
+Configuration
+=============
+
+Parameter
+---------
+
+``LANES`` (2 to 4, 4 planned) is the only parameter. It is set after the first
+synthesis to whichever of 2, 3 and 4 comes nearest 80,000 cells, so the
+gearbox must work at 2 and 3.
+
+Splitters and batches
+---------------------
+
+Splitters change only between batches. A batch starts with its first beat only
+while the core sees ``enable`` set and the ``core_reset`` flag clear, and once
+started it runs to its ``tlast`` whatever ``enable`` does.
+
+The core's quiesce acknowledge is high only when ``enable_core`` (the
+synchronized ``enable``), ``batch_open`` and the ``s_axis_tready`` flop are all
+low. ``batch_open`` matters because a batch may hold no row inside the tile for
+a while, for instance when upstream pauses after a full fill has left, and the
+rows that follow must still meet the same splitters. The ``s_axis_tready`` flop
+matters because a first beat can transfer in the very cycle in which the core
+first sees ``enable`` low. The ring accepts a splitter write only when
+``enable`` is clear and it has seen the acknowledge fall since ``enable`` was
+last set and rise again, which keeps a stale acknowledge from letting a write
+through.
+
+A splitter write to levels 5 to 7 writes the register files of all lanes in
+the ring cycle in which the request is taken. A write to levels 0 to 4 loads
+the staging register and starts a handshake, and the core writes all lanes'
+flops in one cycle when it sees the request. A CONTROL write that sets
+``enable`` is answered BUSY while such a handshake runs, so the last flop write
+is in place before a batch can start.
+
+Counters
+--------
+
+The counters count in the core and are cleared by the core reset. A snapshot
+copies all of them in one core cycle into held registers, which the ring then
+reads at leisure. So the five values always belong to the same instant.
+
+
+Scan
+====
+
+The design is fully scanned. Every flop becomes a scan flop, and the chains
+hold at most 2,000 flops each and do not mix clocks. Chains 0 to 15 hold the
+flops on ``clk``, about 23,900 or 1,500 a chain, and chain 16 the flops on
+``ring_clk``, about 1,300. The chains are stitched by location after a first
+global placement, and a chain never ends on the first stage of a
+synchronizer. Until they are stitched, ``scan_out`` is tied low in the RTL.
+Clock gates take ``scan_en`` on their test input. The SRAMs and register files
+are not scanned.
+
+
+Cell budget
+===========
+
+The budget below is for ``LANES`` = 4, before repair, with every flop counted
+as a scan flop. For the area we take 0.365 um\ :sup:`2` for a scan flop (``SDFHx1``, 1.35 by 0.27
+um) and 0.075 um\ :sup:`2` on average for every other cell, since the common
+two- and three-input gates of the library measure 0.06 to 0.13
+um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Flops
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Splitter flops, 4 lanes x 31 x 64 bits
+     - 7,936
+     - 8,100
+     - 2,900
+   * - Search logic and row pipeline, 4 lanes
+     - 6,300
+     - 19,000
+     - 3,250
+   * - Input stage
+     - 600
+     - 1,000
+     - 250
+   * - Slot assignment, 256 buckets
+     - 2,600
+     - 22,000
+     - 2,400
+   * - Lane queues and write registers, 4 x 5
+     - 3,000
+     - 5,000
+     - 1,250
+   * - Arbiters and bank selects, 16 banks
+     - 300
+     - 6,000
+     - 550
+   * - Flush reader, window and output stage
+     - 3,200
+     - 6,500
+     - 1,400
+   * - Ring, configuration, counters and crossings
+     - 1,300
+     - 3,000
+     - 600
+   * - Clock gates, about one for 16 flops
+     -
+     - 1,600
+     - 450
+   * - Total
+     - about 25,200
+     - about 72,000
+     - about 13,050
+
+Slot assignment is the largest and least certain item. Its count comes from a
+stand-in for the bucket table, not from this RTL. Buffering, hold fixing and
+repair may bring the total near 95,000 cells and about 15,000 um\ :sup:`2`.
+At most 28% of the cells may be SLVT, and LVT is not restricted.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.5 wide by 1 high at 63% starting utilization, where
+utilization counts the macros and the synthesized cells together over the core
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 16 banks, ``fakeram_256x128``, 16.72 x 84 um each
+     - 22,472
+   * - 8 register files ``fakeregfile_64x64``, 8.36 x 28 um each
+     - 1,873
+   * - 4 register files ``fakeregfile_128x64``, 8.36 x 33.6 um each
+     - 1,124
+   * - Cells after synthesis (estimate above)
+     - 13,050
+   * - Total
+     - 38,519
+   * - Core at 63%
+     - 61,140
+
+A core of 1.5 by 1 with that area is about 303 x 202 um, so the core is near
+300 x 200 um. The outline is fixed at RTL freeze from the first synthesis,
+which has not been run yet. Repair will then raise the density to about 66%.
+
+Regions
+-------
+
+The regions follow the rows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Region
+     - Width
+     - Contents
+   * - West
+     - about 99 um
+     - Four lane stripes, lane 0 at the north. In each stripe, the input slice
+       and levels 0 to 4 sit near the pins, then the three register files in a
+       row, pins facing west (R0). East of the stripes, next to the bank field,
+       are slot assignment, the lane queues and the write registers. The ring
+       node and configuration sit near the north edge.
+   * - Bank field
+     - about 190 um
+     - Sixteen banks in eight columns of two, with a channel of cell rows
+       between the two bank rows
+   * - East strip
+     - about 14 um
+     - Flush window and output stage, next to the ``m_axis`` pins
+
+The register files are 8.36 um wide, so east-west signals cross them on M6.
+
+The bank field
+--------------
+
+Each group of four banks is a block of two columns by two rows. The left column
+is mirrored (MY), so the pins of both columns, on their M4 left edges in R0,
+face a common vertical channel between them. That channel holds the group's
+arbiters, write and address selects and its part of the read mux. Groups abut
+with their pinless edges. A channel must be at least 14 um wide, because
+narrower rows beside a macro get no tap cells. So the field is 8 x 16.72 +
+4 x 14 = 189.8 um wide. The two bank rows take 168 um of the 202 um height. The
+banks sit against the north and south core edges, and the horizontal channel
+between them is about 34 um high.
+
+Because the bank field takes almost two thirds of the width, the logic cannot
+be packed into the west. We estimate the density of each region at the start
+of placement like this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - Free area (um\ :sup:`2`)
+     - Cells (um\ :sup:`2`)
+     - Density
+   * - West
+     - about 15,500
+     - about 11,000
+     - about 70%
+   * - Bank field channels
+     - about 15,900
+     - about 600
+     - under 5%
+   * - East strip
+     - about 2,800
+     - about 1,450
+     - about 52%
+
+The west's free area is its 99 x 202 um less the register files and about
+1,500 um\ :sup:`2` of halos around them. The west is the tight region. We do
+not block the channels, so global placement may spread the logic next to the
+bank field into the west end of the horizontal channel. The first placed run's
+density map decides whether the outline needs more width at RTL freeze.
+
+Tracks over the bank field
+--------------------------
+
+Banks block M1 to M4, and M5 and M7 run north-south, so M6 is the only layer
+on which a wire crosses a bank column from west to east. The two bank rows are
+168 um high, which gives 2,625 M6 tracks at the 0.064 um pitch. With the grid
+at its ceiling of 30% of the tracks, 1,837 remain, and with the grid planned
+below (about 8%), about 2,400 remain. The wires that cross the field are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires crossing a bank column
+     - Count
+   * - Lane write registers, 128 data bits and an 8-bit word for each of 4 lanes
+     - 544
+   * - Lane requests and grants
+     - about 25
+   * - Read data, muxed group by group into one 512-bit bus
+     - 512
+   * - Reader requests, words and grants, at the worst column
+     - up to 160
+   * - Slot frees, pending fills and the in-flight check
+     - about 60
+   * - Total
+     - about 1,300
+
+That is about 71% of the tracks left by a grid at its ceiling, and about 54%
+of those left by the planned grid. The horizontal channel adds about 700 M4
+tracks and 530 M6 tracks, which we have not counted. A window in the middle of
+the tile would need all 16 x 128 read bits to cross as well, about 3,200 wires
+in all, which M6 cannot carry. That is why the read data is muxed in the group
+channels and the window sits at the east edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Pins
+     - Order
+   * - West
+     - ``s_axis_*`` (579 pins)
+     - Rows 0 to 3 from north to south, each row's keep bits beside its data,
+       to match the lane stripes
+   * - East
+     - ``m_axis_*`` (589 pins)
+     - Beat rows 0 to 3 from north to south
+   * - North
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_*``,
+       ``scan_*``
+     - ``clk`` near the middle of the edge, the rest over the west region near
+       the ring node
+
+West and east pins use the horizontal layers M4 and M6, and north pins the
+vertical layers M5 and M7. At 0.35 um per pin the west and east edges need a
+small share of the 4,200 M4 tracks along 202 um. The output stage sits at the
+east edge because the 345 ps taken outside the tile leave about 325 ps for the
+flop and the wire to the pin.
+
+
+Clock tree
+==========
+
+``clk`` enters at the north edge and reaches about 23,900 flops, the 16 bank
+``clk`` pins and the 12 register file ``rclk`` pins. ``ring_clk`` reaches about
+1,300 flops and the 12 ``wclk`` pins. Both trees must reach every flop and
+macro within 380 ps of insertion delay, with skew within 60 ps, because the
+neighbouring tiles exchange data with this tile without retiming.
+
+We build a buffered trunk from the north pin, on M7 and M6, to the centre of
+each region, and let the stock tree builder balance the clusters below it, so
+that gated branches stay balanced. Macro clock pins hang on the register tree
+and get no tree of their own. The insertion delay budget at the slow corner is
+the following. The stage delays are taken from the library's tables for a
+``BUFx12f`` driving about 100 um of M7 (about 15 fF) and an ``ICGx2`` driving
+about 12 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Delay (ps)
+   * - Pin and root buffer
+     - 30
+   * - Trunk, about 300 um from the north pin to the farthest region, a buffer
+       every 100 um
+     - 150
+   * - Two levels of buffers below the trunk
+     - 70
+   * - Clock gate
+     - 50
+   * - Leaf net
+     - 15
+   * - Total
+     - 315
+   * - Margin to 380 ps
+     - 65
+
+The macros need 50 ps of hold on their inputs in their typical-only timing
+view, which is 55 ps with its 10% derate and 63 ps with the 8 ps of
+uncertainty. We therefore clock the macros a little early. The skew budget is
+this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Sinks
+     - Arrival
+   * - Flops
+     - Within 15 ps of their mean
+   * - Macro clock pins
+     - 25 ps (within 5 ps) before the flop mean
+   * - Worst pair, latest flop to earliest macro
+     - 45 ps, so 15 ps remain for variation
+
+A macro clocked 25 ps early needs 38 ps from its launching flop at the slow
+corner. At the fast corner the whole tree shrinks, so the macros lead by about
+15 ps and the path needs about 48 ps, against about 28 ps of clock-to-output in
+a scan flop. So each of the about 210 register-to-macro pins that are driven
+straight from a register (addresses, enables and register file data) needs one
+hold buffer. The bank data pins sit behind the write selects and need little.
+Port registers stay within 15 ps of the mean, as the port budgets count from
+the mean arrival.
+
+
+Power grid
+==========
+
+The grid uses the M1 and M2 rails and straps on M5, M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 24 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Connects to
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54, along the rows
+     - M5 through stacked vias
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - M6, and the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - M7
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - Block pins
+
+The tile is fed over its M7 straps, which are its supply pins, as in the chip's
+grid. The straps run over the full height of the tile. Over a register file at
+least one VDD and one VSS M5 strap cross it, since the file is 8.36 um wide and
+the pair pitch is 5.4 um.
+
+Track share
+-----------
+
+A pair of 0.288 um straps with 0.096 um between them, plus the 0.072 um
+spacing that wide M6 and M7 wires need on either side, blocks about 14 of the
+169 tracks in each 10.8 um. That is about 8% of the M6 and M7 tracks, against
+the limit of 30% over the standard-cell rows. We keep most of the tracks for
+signals, because the bank field depends on M6, and the IR estimate below shows
+that the grid has ample margin.
+
+IR drop
+-------
+
+The static drop must stay within 3% of the supply on each rail, 21 mV at the
+typical corner's 0.70 V. The chip's grid and the tile's drops add, so the tile
+takes 1% (7 mV) from its M7 pins to any cell or macro pin and leaves 2% to the
+chip's grid.
+
+For the load we take 1.5 mW for each bank and 0.5 mW for each register file,
+30 mW in all, and about 25 mW for the cells (an estimate until the workload run
+gives the figure), so about 55 mW or 79 mA. We use the kit's sheet resistances
+(0.46, 0.38 and 0.40 ohm per square on M5, M6 and M7) and cut resistances
+(8.2 to 17.2 ohm). Each strap is treated as fed at both ends by the layer above
+and loaded evenly, and the M7 pins as ideal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path, drop in mV
+     - Dense cells
+     - Bank
+     - Register file
+   * - M1 and M2 rails between M5 straps
+     - 0.1
+     - none
+     - none
+   * - M5 straps between M6 straps
+     - 0.6
+     - 0.5
+     - 0.9
+   * - M6 straps between M7 straps
+     - 0.4
+     - 0.3
+     - 0.6
+   * - Vias
+     - 1.0
+     - 0.5
+     - 1.0
+   * - Total
+     - 2.1
+     - 1.3
+     - 2.6
+
+For the dense cells we take twice the mean current density of the cells,
+2.0 uA/um\ :sup:`2`. The register file, at 0.5 mW over 234 um\ :sup:`2`, is
+the densest load. The worst case, about 2.6 mV or 0.4%, is well inside the
+tile's 1%. The static IR analysis in sign-off replaces this estimate.
+
+
+Technology
+==========
+
+A script builds a seven-layer copy of the ASAP7 platform under ``build/`` from
+the installed kit. It removes M8, M9, V7 and V8, with their vias and via rules,
+from the technology LEF, the track definitions, the global routing layer
+settings, the RC settings and the extraction rules, and sets the top routing
+layer to M7. Every stage of the flow and sign-off read that copy, so no shape
+or via can appear above M7.
+
+
+Verification
+============
+
+The bucket protocol keeps each bucket's rows in arrival order while rows are
+written and read out of order, so it is model-checked before its RTL is
+written, as the *Bucket engine* document describes. A reference model gives
+the expected output of every testbench run, and the self-checking testbench is
+written from the interface document. None of these has been run yet.
