@@ -1,0 +1,24 @@
+`default_nettype none
+
+// Single-port 256x128 bank
+module rp_ram_256x128 (
+  input  wire         clk,
+  input  wire         enable,
+  input  wire         write,
+  input  wire [7:0]   addr,
+  input  wire [127:0] wdata,
+  output wire [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
+
+`default_nettype wire
