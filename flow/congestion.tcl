@@ -1,0 +1,6 @@
+# Global route of the placed design for its congestion, before the clock tree
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt -allow_congestion
