@@ -1,0 +1,273 @@
+# Layout of rp_tile: the OpenROAD flow's Makefile run on laypnr
+#
+#   make -f tools/pnr.mk layout-place            floorplan and placement
+#   make -f tools/pnr.mk layout-place-report     SS paths, pictures and density map
+#   make -f tools/pnr.mk layout-congestion       global route of the placed design
+#   make -f tools/pnr.mk layout-check            floorplan and scan targets of the placed design
+#   make -f tools/pnr.mk layout-cts-report       clock tree, its insertion delay and skew
+#   make -f tools/pnr.mk layout-grt              clock tree, then global route and its repair
+#   make -f tools/pnr.mk layout-route            detailed route, antennas and fillers
+#   make -f tools/pnr.mk layout-eco              timing ECO on the routed database
+#   make -f tools/pnr.mk layout-final            final DEF, GDS and netlist in build/layout
+#   make -f tools/pnr.mk layout-report           routed slack at SS and FF, router DRC count
+#   make -f tools/pnr.mk layout-clock-report     insertion delay and skew at SS, TT and FF
+#   make -f tools/pnr.mk layout-picture          picture of the routed layout
+
+LAYOUT_ROUTER   ?= /usr/local/bin/laypnr
+LAYOUT_MK       := $(abspath $(lastword $(MAKEFILE_LIST)))
+LAYOUT_ROOT     := $(abspath $(dir $(LAYOUT_MK))/..)
+LAYOUT_WORK     ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_PLATFORM ?= $(LAYOUT_ROOT)/build/platform/asap7_m7
+LAYOUT_NETLIST  ?= $(LAYOUT_ROOT)/build/synth/rp_tile.v
+LAYOUT_SDC      ?= $(LAYOUT_ROOT)/constraints/rp_tile_func.sdc
+LAYOUT_VARIANT  ?= base
+LAYOUT_RESULTS   = $(LAYOUT_WORK)/results/asap7/rp_tile/$(LAYOUT_VARIANT)
+LAYOUT_LOGS      = $(LAYOUT_WORK)/logs/asap7/rp_tile/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS   = $(LAYOUT_WORK)/reports/asap7/rp_tile/$(LAYOUT_VARIANT)
+LAYOUT_ECO       = $(LAYOUT_WORK)/results/asap7/rp_tile/eco
+
+# Runs are repeatable only at a fixed thread count.
+LAYOUT_CORES = 8
+
+# Scan flops and clock gates stay free to be sized; the platform's list bars
+# every SDF and ICG cell.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ*
+
+# The tree builder spends skew on setup unless it is bounded. CTS_ARGS replaces
+# the flow's own arguments, so those from flow/config.mk are repeated. Copies
+# of a clock gate each drive fewer registers and so get the clock later, which
+# its enable needs: the output stage's gate takes m_axis_tready, due 345 ps
+# after the registers' clock, and had its own clock 195 ps before theirs.
+LAYOUT_CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -max_skew 30 -clone_clock_gates
+
+LAYOUT_FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+  OPENROAD_EXE=$(LAYOUT_ROUTER) NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)'
+
+# Stages are redone by content, not by date. Each stage's inputs are summed
+# below; a changed sum removes the stage's first database, and the flow's
+# Makefile then redoes that stage and those behind it. The files that the
+# flow's Makefile would judge by date are handed to it as old (-o), so a new
+# date alone changes nothing.
+LAYOUT_TRACKED = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+  $(shell sed -n -E 's/^($(call layout_pattern,$(LAYOUT_FILE_SETTINGS))): //p' $(LAYOUT_RESULTS)/.settings 2>/dev/null)
+LAYOUT_FLOW = $(MAKE) $(LAYOUT_FLOW_ARGS) $(addprefix -o ,$(sort $(LAYOUT_TRACKED)))
+
+# Settings of each stage: files, whose content counts, and values
+LAYOUT_STAGES = synth floorplan macro tapcell pdn place cts grt route fillcell finish gds
+
+LAYOUT_FIRST_synth  = 1_synth.odb
+LAYOUT_FILES_synth  = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
+LAYOUT_VALUES_synth = DESIGN_NAME ASAP7_USE_VT CORNER CORNERS DONT_USE_CELLS
+
+LAYOUT_FIRST_floorplan  = 2_1_floorplan.odb
+LAYOUT_FILES_floorplan  = PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MAKE_TRACKS FASTROUTE_TCL
+LAYOUT_VALUES_floorplan = PLACE_SITE DIE_AREA CORE_AREA CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+
+LAYOUT_FIRST_macro  = 2_2_floorplan_macro.odb
+LAYOUT_FILES_macro  = MACRO_PLACEMENT_TCL
+LAYOUT_VALUES_macro = MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_BLOCKAGE_HALO
+
+LAYOUT_FIRST_tapcell  = 2_3_floorplan_tapcell.odb
+LAYOUT_FILES_tapcell  = TAPCELL_TCL
+LAYOUT_VALUES_tapcell = TAP_CELL_NAME
+
+LAYOUT_FIRST_pdn  = 2_4_floorplan_pdn.odb
+LAYOUT_FILES_pdn  = PDN_TCL
+LAYOUT_VALUES_pdn =
+
+LAYOUT_FIRST_place  = 3_1_place_gp_skip_io.odb
+LAYOUT_FILES_place  = POST_GLOBAL_PLACE_TCL PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+LAYOUT_VALUES_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT GLOBAL_PLACEMENT_ARGS DONT_BUFFER_PORTS TNS_END_PERCENT
+
+LAYOUT_FIRST_cts  = 4_1_cts.odb
+LAYOUT_FILES_cts  = PRE_CTS_TCL POST_CTS_TCL
+LAYOUT_VALUES_cts = CTS_ARGS CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+  SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+
+LAYOUT_FIRST_grt  = 5_1_grt.odb
+LAYOUT_FILES_grt  = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+LAYOUT_VALUES_grt = GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT
+
+LAYOUT_FIRST_route  = 5_2_route.odb
+LAYOUT_FILES_route  = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+LAYOUT_VALUES_route = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
+  SKIP_ANTENNA_REPAIR_POST_DRT OR_SEED
+
+LAYOUT_FIRST_fillcell  = 5_3_fillcell.odb
+LAYOUT_FILES_fillcell  = PRE_FILLCELL_TCL POST_FILLCELL_TCL
+LAYOUT_VALUES_fillcell = FILL_CELLS
+
+LAYOUT_FIRST_finish  = 6_1_fill.odb
+LAYOUT_FILES_finish  = PRE_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+LAYOUT_VALUES_finish = USE_FILL RCX_RULES
+
+LAYOUT_FIRST_gds  = 6_1_merged.gds
+LAYOUT_FILES_gds  = KLAYOUT_TECH_FILE GDS_FILES
+LAYOUT_VALUES_gds = GDS_ALLOW_EMPTY GDS_LAYER_MAP
+
+LAYOUT_FILE_SETTINGS  = $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_FILES_$(stage)))
+LAYOUT_VALUE_SETTINGS = $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_VALUES_$(stage)))
+
+layout_empty :=
+layout_space := $(layout_empty) $(layout_empty)
+layout_pattern = $(subst $(layout_space),|,$(strip $(1)))
+
+# The settings as the flow's Makefile resolves them, one "NAME: value" a line
+$(LAYOUT_RESULTS)/.settings: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) $(LAYOUT_FLOW_ARGS) $(addprefix print-,$(LAYOUT_FILE_SETTINGS) $(LAYOUT_VALUE_SETTINGS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stage's sum holds its values and the checksum of each of its files; a file
+# that can't be read stops the make.
+define layout_stage_sum
+$$(LAYOUT_RESULTS)/.$(1).sum: $$(LAYOUT_RESULTS)/.settings FORCE
+	@grep -E '^($$(call layout_pattern,$$(LAYOUT_FILES_$(1)) $$(LAYOUT_VALUES_$(1)))): ' $$< > $$@.new
+	@sed -n -E 's/^($$(call layout_pattern,$$(LAYOUT_FILES_$(1)))): //p' $$< | xargs -r sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else \
+	  mv $$@.new $$@; rm -f $$(LAYOUT_RESULTS)/$$(LAYOUT_FIRST_$(1)); \
+	  echo "layout: the inputs of stage $(1) changed, so it is redone"; fi
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_sum,$(stage))))
+
+LAYOUT_SUMS = $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_RESULTS)/.$(stage).sum)
+
+# Synthesis runs outside the flow. Its netlist and constraints are copied in
+# as the flow's own when their content differs; a new copy drops 1_synth.
+$(LAYOUT_RESULTS)/1_2_yosys.v: FORCE
+	@mkdir -p $(@D)
+	@if ! cmp -s $(LAYOUT_NETLIST) $@; then \
+	  cp $(LAYOUT_NETLIST) $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc && \
+	  echo "layout: new netlist $(LAYOUT_NETLIST)"; fi
+
+# The flow times the shift paths too, so that their hold gets repaired: its copy
+# of the functional constraints leaves scan_en free.
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: FORCE
+	@mkdir -p $(@D)
+	@sed '/set_case_analysis.*scan_en/d' $(LAYOUT_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  mv $@.new $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc && \
+	  echo "layout: new constraints $(LAYOUT_SDC)"; fi
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_SUMS)
+
+# DEF beside each stage's database, for tools that can't read the router's
+%.def: %.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_ROUTER) -exit -no_init -threads $(LAYOUT_CORES) \
+	  $(FLOW_HOME)/scripts/write_def.tcl
+
+.PHONY: FORCE layout-floorplan layout-place layout-place-report layout-congestion layout-check layout-cts \
+  layout-cts-report layout-grt layout-route layout-finish layout-eco layout-final layout-report \
+  layout-clock-report layout-picture
+FORCE:
+
+layout-floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/2_floorplan.def
+
+layout-place: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) place
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_RESULTS)/3_place.def
+
+layout-place-report: layout-place
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_PICTURES=$(LAYOUT_WORK)/pictures/placement \
+	  openroad -exit -no_init -threads $(LAYOUT_CORES) $(LAYOUT_ROOT)/flow/pictures.tcl
+
+layout-congestion: layout-place
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+	grep -h 'GRT-' $(LAYOUT_LOGS)/3_congestion.log
+
+layout-check: layout-place
+	CHECK_DEF=$(LAYOUT_RESULTS)/3_place.def CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v \
+	  CHECK_PLATFORM=$(LAYOUT_PLATFORM) CHECK_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+layout-cts: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) cts
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/4_cts.def
+
+# One corner a session, so that each corner's latencies stand alone
+layout-cts-report: layout-cts
+	$(LAYOUT_FLOW) run CORNERS=slow RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report_cts_slow
+	$(LAYOUT_FLOW) run CORNERS=fast RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report_cts_fast
+
+# Detailed routing starts only from a global route with no overflow. The
+# router goes on past an overflow that leaves free tracks, so every gcell edge
+# over its capacity is counted in the last congestion report of the stage.
+LAYOUT_CONGESTION = $(LAYOUT_REPORTS)/congestion_post_recover_power.rpt
+layout-grt: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) grt
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/5_1_grt.def
+	grep -h 'GRT-0096' -A 12 $(LAYOUT_LOGS)/5_1_grt.log | tail -n 12
+	@test -f $(LAYOUT_CONGESTION) || { echo "layout: no congestion report $(LAYOUT_CONGESTION)"; exit 1; }
+	@edges=$$(grep -c 'violation type' $(LAYOUT_CONGESTION) || true); \
+	  echo "layout: $$edges gcell edges over capacity after global route"; test "$$edges" = 0
+
+layout-route: layout-grt
+	$(LAYOUT_FLOW) route
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/5_1_grt.def $(LAYOUT_RESULTS)/5_route.def
+
+# Final report, extraction and GDS of the routed design
+layout-finish: layout-route
+	$(LAYOUT_FLOW) finish
+
+# ECO: the routed and finished design is repaired in a variant of its own,
+# whose final report and GDS the flow then makes as for any other.
+LAYOUT_ECO_FLOW = $(MAKE) $(LAYOUT_FLOW_ARGS) FLOW_VARIANT=eco
+LAYOUT_ECO_SCRIPT = $(LAYOUT_ROOT)/flow/eco.tcl
+
+$(LAYOUT_ECO)/.eco.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LAYOUT_ECO_SCRIPT) $(LAYOUT_RESULTS)/6_final.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(LAYOUT_ECO)/6_1_fill.odb; fi
+
+$(LAYOUT_ECO)/6_1_fill.odb: $(LAYOUT_ECO)/.eco.sum
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ECO)/6_eco_input.odb
+	for sdc in 6_eco_input 6_1_fill 6_final; do cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_ECO)/$$sdc.sdc; done
+	rm -f $@
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	test -s $@
+
+$(LAYOUT_ECO)/6_final.def: $(LAYOUT_ECO)/6_1_fill.odb
+	$(LAYOUT_ECO_FLOW) do-6_report do-gds
+
+layout-eco: layout-finish
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_ECO)/6_final.def
+
+# The hand-off files: the ECO's DEF, GDS and netlist
+layout-final: layout-eco
+	cp $(LAYOUT_ECO)/6_final.def $(LAYOUT_WORK)/rp_tile_final.def
+	cp $(LAYOUT_ECO)/6_final.gds $(LAYOUT_WORK)/rp_tile_final.gds
+	cp $(LAYOUT_ECO)/6_final.v $(LAYOUT_WORK)/rp_tile_final.v
+	cp $(LAYOUT_ECO)/6_final.spef $(LAYOUT_WORK)/rp_tile_final.spef
+
+# Routed slack at SS and FF and the router's DRC count, of the base route and
+# of the ECO where it has been made
+layout-report:
+	for variant in $(LAYOUT_VARIANT) eco; do \
+	  test -f $(LAYOUT_WORK)/results/asap7/rp_tile/$$variant/6_final.odb || continue; \
+	  $(MAKE) $(LAYOUT_FLOW_ARGS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_route.tcl \
+	    RUN_LOG_NAME_STEM=6_report_route || exit 1; \
+	  cat $(LAYOUT_WORK)/reports/asap7/rp_tile/$$variant/6_route_summary.rpt; \
+	done
+
+# Insertion delay and skew of a DEF, by default the final one
+LAYOUT_CLOCK_DEF ?= $(LAYOUT_WORK)/rp_tile_final.def
+layout-clock-report:
+	CLOCK_DEF=$(LAYOUT_CLOCK_DEF) CLOCK_PLATFORM=$(LAYOUT_PLATFORM) CLOCK_SDC=$(LAYOUT_SDC) \
+	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl
+
+layout-picture:
+	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  LAYOUT_DEF=$(LAYOUT_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(LAYOUT_WORK)/pictures/routed \
+	  openroad -exit -no_init -threads $(LAYOUT_CORES) $(LAYOUT_ROOT)/flow/pictures.tcl

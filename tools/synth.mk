@@ -1,0 +1,51 @@
+# Synthesis of rp_tile (gatesyn) and its equivalence check (eqcheck)
+#
+#   make -f tools/synth.mk synth            netlist for the layout, LANES as chosen
+#   make -f tools/synth.mk synth-lanes      one netlist for each LANES in SYNTH_LANES
+#   make -f tools/synth.mk equivalence      netlist against the RTL (also as eqcheck)
+
+SYNTH_MK       := $(abspath $(lastword $(MAKEFILE_LIST)))
+SYNTH_ROOT     := $(abspath $(dir $(SYNTH_MK))/..)
+SYNTH_WORK     ?= $(SYNTH_ROOT)/build/synth
+SYNTH_PLATFORM ?= $(SYNTH_ROOT)/build/platform/asap7_m7
+SYNTH_SDC      ?= $(SYNTH_ROOT)/constraints/rp_tile_func.sdc
+SYNTH_RTL      ?= $(sort $(wildcard $(SYNTH_ROOT)/rtl/*.v))
+SYNTH_THREADS  ?= 4
+SYNTH_LANES    ?= 2 3 4
+LANES          ?= 4
+
+.PHONY: synth synth-lanes equivalence eqcheck
+
+synth: $(SYNTH_WORK)/rp_tile.v
+
+synth-lanes: $(foreach lanes,$(SYNTH_LANES),$(SYNTH_WORK)/rp_tile_lanes$(lanes).v)
+
+$(SYNTH_PLATFORM)/config.mk: $(SYNTH_ROOT)/flow/platform/make_platform.tcl
+	tclsh $< -out $(SYNTH_PLATFORM)
+
+# Each run writes its netlist with the reports, stages and register record beside it.
+$(SYNTH_WORK)/rp_tile_lanes%.v: $(SYNTH_ROOT)/tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_PLATFORM)/config.mk
+	mkdir -p $(SYNTH_WORK)
+	cd $(SYNTH_ROOT) && TMPDIR=/tmp gatesyn tools/synth.tcl -platform $(SYNTH_PLATFORM) -sdc $(SYNTH_SDC) \
+	  -lanes $* -out $(SYNTH_WORK) -threads $(SYNTH_THREADS) $(SYNTH_RTL) \
+	  > $(SYNTH_WORK)/rp_tile_lanes$*.log 2>&1 || { tail -n 30 $(SYNTH_WORK)/rp_tile_lanes$*.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-046" $(SYNTH_WORK)/rp_tile_lanes$*.log
+	cat $(SYNTH_WORK)/rp_tile_lanes$*.units.txt
+
+$(SYNTH_WORK)/rp_tile.v: $(SYNTH_WORK)/rp_tile_lanes$(LANES).v $(SYNTH_WORK)/lanes.txt
+	cp $< $@
+
+# The chosen LANES, so that a change of it alone renews rp_tile.v
+$(SYNTH_WORK)/lanes.txt: FORCE
+	mkdir -p $(@D)
+	echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+FORCE:
+
+# Proves the netlist of the chosen LANES, guided by its stages.
+equivalence: eqcheck
+
+eqcheck: $(SYNTH_WORK)/rp_tile_lanes$(LANES).v
+	tclsh $(SYNTH_ROOT)/tools/eqcheck.tcl -netlist $< -lanes $(LANES) -platform $(SYNTH_PLATFORM) \
+	  -work $(SYNTH_WORK)/eqcheck_lanes$(LANES) -stages $(SYNTH_WORK)/rp_tile_lanes$(LANES).stages \
+	  -threads $(SYNTH_THREADS) $(SYNTH_RTL)
