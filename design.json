@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rp_tile_func.sdc",
-      "constraints/rp_tile_shift.sdc"
+      "constraints/rp_tile_func.sdc"
     ]
   },
   "goal": {

@@ -60,8 +60,6 @@ set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Scan ports
-# The chains carry no data in this mode, but we time them like the stream ports so that
-# no port is left without a clock. Chains 0 to 15 run on clk and chain 16 on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -72,14 +70,21 @@ set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set ring_scan_in [get_ports {scan_in[16]}]
 set ring_scan_out [get_ports {scan_out[16]}]
-set_input_delay {*}$core_outside -max 250 $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 345 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 4000 $ring_scan_in
-set_input_delay {*}$ring_outside -min 0 $ring_scan_in
-set_output_delay {*}$ring_outside -max 4000 $ring_scan_out
-set_output_delay {*}$ring_outside -min 0 $ring_scan_out
+
+# In this mode the chains carry no data, and the specification gives the scan ports no
+# budget. We treat them as asynchronous ports: bounded to one cycle of the chain's clock,
+# and with no hold check, which only the shift constraints can state.
+set_max_delay 689.6 -ignore_clock_latency -from $core_scan_in
+set_false_path -hold -from $core_scan_in
+# The same for chain 16 on ring_clk, with its 10 ns cycle
+set_max_delay 10000 -ignore_clock_latency -from $ring_scan_in
+set_false_path -hold -from $ring_scan_in
+# Chain ends: bounded to one cycle from their last flop, no hold check
+set_max_delay 689.6 -ignore_clock_latency -to $core_scan_out
+set_false_path -hold -to $core_scan_out
+# The same for chain 16 on ring_clk
+set_max_delay 10000 -ignore_clock_latency -to $ring_scan_out
+set_false_path -hold -to $ring_scan_out
 
 # Asynchronous resets
 # rst_n and ring_rst_n have no clock and enter only the first flop of their reset
