@@ -107,6 +107,13 @@ active low and asynchronous at the pins, are synchronized inside the tile, and
 must be held low for at least four cycles of their own clock. They are
 independent, and a reset of one domain alone leaves the other running.
 
+At power-up the ring's registers hold random values until its reset has acted,
+and the core reads some of them through its synchronizers (``enable`` and the
+clear request of ``core_reset``). So ``rst_n`` must stay low until at least
+four ``ring_clk`` cycles after ``ring_rst_n`` has gone low. The four-state reset
+check showed an unknown ``s_axis_tready`` on the netlist when the core left
+reset first.
+
 Two consequences for the chip:
 
 * After every core reset the first beat on ``m_axis`` is a reset marker
@@ -162,8 +169,8 @@ Software uses the following order of operations.
 
 At power-up:
 
-1. Release both resets, in any order, and wait four ring cycles after the ring
-   reset ends.
+1. Hold both resets low together for at least four ring cycles, release them
+   in either order, and wait four ring cycles after the ring reset ends.
 2. Clear ``core_reset``: write 1 to STATUS bit 0, then read STATUS until bit 0
    is 0. Repeat the write if the bit stays 1 once the write is no longer
    answered BUSY.
