@@ -850,8 +850,10 @@ value``.
      - at least 0.8
    * - ``peak_rows_per_lane_cycle``
      - peak
-     - Rows per lane per cycle over back-to-back beats whose rows go to four
-       different banks and do not wait for a place
+     - Rows per lane per cycle over back-to-back beats whose four rows go to
+       four different banks and do not wait for a place, while no bucket
+       completes a fill, so that the reader takes no bank. The run sends 960
+       such beats, which bring each of the 256 buckets to 15 rows.
      - 1.0
    * - ``uncontended_latency_cycles``
      - latency

@@ -13,9 +13,9 @@ module rp_tile_tb;
 
   // Reader delay D: clk edges from the edge that writes a fill's last row into
   // its bank to the edge after which the fill's first beat is presented, with an
-  // idle reader and output. It is specified in the Bucket engine document, which
-  // does not give it yet, so the latency figure is end to end until then.
-  localparam int          READER_DELAY = 0;
+  // idle reader and output. The Bucket engine document gives it under Fills and
+  // the window.
+  localparam int          READER_DELAY = 6;
 
   localparam logic [15:0] ADDR_ID       = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL  = 16'h0001;
@@ -55,6 +55,11 @@ module rp_tile_tb;
   localparam int          OP_COUNTERS  = 4;
   localparam int          OP_SPLITTERS = 5;
   localparam int          OP_WAIT_ID   = 6;
+
+  localparam int          SPLIT_RANDOM = 0;
+  localparam int          SPLIT_SORTED = 1;
+  localparam int          SPLIT_EVEN   = 2;
+  localparam int          SPLIT_ODD    = 3;
 
   localparam int          WAIT_BATCHES = 0;
   localparam int          WAIT_DRAINED = 1;
@@ -169,7 +174,6 @@ module rp_tile_tb;
   logic [64:0] hot_lo [0:15];
   logic [64:0] hot_hi [0:15];
   int          hot_count;
-  int          bucket_groups;
 
   // Output ready
   int          out_mode;
@@ -179,6 +183,7 @@ module rp_tile_tb;
   logic [63:0] split_model  [0:254];
   logic [63:0] split_target [0:254];
   logic [63:0] split_sorted [0:254];
+  logic [63:0] split_low    [0:254];
   bit          split_is_sorted;
 
   // Scoreboard
@@ -211,10 +216,12 @@ module rp_tile_tb;
   int           probe_accept_cyc;
   int           fill_start_cyc [0:255];
   int           fill_first_seen [0:255];
+  int           fill_end_cyc [0:255];
   int           peak_from_beat;
   int           peak_to_beat;
   int           peak_t0;
   int           peak_t1;
+  int           peak_out_beats;
   bit           tready_seen;
   int           tready_low_samples;
 
@@ -427,12 +434,28 @@ module rp_tile_tb;
   endfunction
 
   // Splitter sets
-  function automatic void make_sorted_splitters();
-    for (int i = 0; i < 255; i++)
-      split_sorted[i] = (64'(i + 1) << 56) + (rand64() >> 10) - 64'h0020_0000_0000_0000;
+  function automatic void place_sorted_splitters();
     for (int level = 0; level < 8; level++)
       for (int node = 0; node < (1 << level); node++)
         split_target[(1 << level) - 1 + node] = split_sorted[((2 * node + 1) << (7 - level)) - 1];
+  endfunction
+
+  function automatic void make_sorted_splitters();
+    for (int i = 0; i < 255; i++)
+      split_sorted[i] = (64'(i + 1) << 56) + (rand64() >> 10) - 64'h0020_0000_0000_0000;
+    place_sorted_splitters();
+  endfunction
+
+  // Sorted splitters with random even low bits, or the complement of the last
+  // even set's low bits, so that the two sets hold bits 0 to 55 of every
+  // splitter at both values
+  function automatic void make_parity_splitters(bit odd);
+    for (int i = 0; i < 255; i++) begin
+      if (!odd)
+        split_low[i] = rand64() & 64'h00FF_FFFF_FFFF_FFFE;
+      split_sorted[i] = (64'(i + 1) << 56) | (odd ? ~split_low[i] & 64'h00FF_FFFF_FFFF_FFFF : split_low[i]);
+    end
+    place_sorted_splitters();
   endfunction
 
   function automatic void make_random_splitters();
@@ -527,6 +550,22 @@ module rp_tile_tb;
     end
   endfunction
 
+  // Rows of the listed buckets, four a beat; the last beat may be the probe
+  function automatic void push_bucket_list(int buckets [$], bit probe);
+    int rows;
+    int index;
+    index = 0;
+    while (index < buckets.size()) begin
+      rows = buckets.size() - index;
+      if (rows > 4)
+        rows = 4;
+      for (int i = 0; i < rows; i++)
+        spec_bucket(i, buckets[index + i]);
+      index += rows;
+      push_spec_beat(rows, 1'b0, probe && index == buckets.size());
+    end
+  endfunction
+
   function automatic void push_range_rows(logic [64:0] lo, logic [64:0] hi, int count);
     int rows;
     while (count > 0) begin
@@ -542,18 +581,29 @@ module rp_tile_tb;
     push_spec_beat(0, last, 1'b0);
   endfunction
 
-  // A bucket whose next row lands in the given bank, from the slot arithmetic
-  // of the bucket engine (slot j of bucket b is in group b[1:0], bank j[1:0]).
+  // Bank of the row that takes a bucket's count, from the slot mapping of the
+  // Bucket engine document: beat k of bucket b lies in group (b + k) mod 4,
+  // row r in bank r of that group.
+  function automatic int slot_bank(int bucket, int count);
+    int slot;
+    slot = count % 16;
+    return 4 * ((bucket + slot / 4) % 4) + slot % 4;
+  endfunction
+
+  // The planned counts restart from the rows still inside, at a quiet input
+  function automatic void plan_from_scoreboard();
+    for (int b = 0; b < 256; b++)
+      plan_total[b] = bucket_rows[b].size();
+  endfunction
+
+  // A bucket whose next row lands in the given bank
   function automatic int bucket_for_bank(int bank, int avoid0, int avoid1, int avoid2);
     int candidates [$];
-    int bucket;
-    for (int k = 0; k < bucket_groups; k++) begin
-      bucket = 4 * k + bank / 4;
-      if (plan_total[bucket] % 4 == bank % 4 && bucket != avoid0 && bucket != avoid1 && bucket != avoid2)
+    for (int bucket = 0; bucket < 256; bucket++)
+      if (slot_bank(bucket, plan_total[bucket]) == bank && bucket != avoid0 && bucket != avoid1 && bucket != avoid2)
         candidates.push_back(bucket);
-    end
     if (candidates.size() == 0)
-      return 4 * rand_below(64) + bank / 4;
+      return rand_below(256);
     return candidates[rand_below(candidates.size())];
   endfunction
 
@@ -578,6 +628,8 @@ module rp_tile_tb;
   function automatic beat_t gen_next();
     beat_t       b;
     int          rows;
+    int          bucket;
+    logic [15:0] banks;
     logic [63:0] draw;
     logic [63:0] key;
     logic [63:0] plain;
@@ -588,13 +640,14 @@ module rp_tile_tb;
     b.probe = 1'b0;
     b.rows  = 3'(rows);
     b.data  = '0;
+    banks   = 16'd0;
     for (int i = 0; i < rows; i++) begin
       draw  = gen_rand();
       plain = gen_rand();
       if (gen_mode == GEN_UNIFORM)
         key = key_for_bucket(below(draw, 256));
       else if (gen_mode == GEN_PEAK)
-        key = key_for_bucket(4 * (((gen_index + 4 * i) / 16) % 64) + i);
+        key = key_for_bucket(4 * (gen_index % 64) + i);
       else if (hot_count != 0 && below(draw, 100) < gen_hot_pct)
         key = hot_key();
       else if (split_is_sorted)
@@ -602,7 +655,14 @@ module rp_tile_tb;
       else
         key = plain;
       b.data[128 * i +: 128] = make_row(key);
-      plan_total[tree_walk(key)]++;
+      bucket = int'(tree_walk(key));
+      if (gen_mode == GEN_PEAK) begin
+        if (banks[slot_bank(bucket, plan_total[bucket])] || plan_total[bucket] >= 15)
+          fail($sformatf("peak beat %0d: row %0d of bucket %0d meets another row's bank or fills its bucket",
+                         gen_index, i, bucket));
+        banks[slot_bank(bucket, plan_total[bucket])] = 1'b1;
+      end
+      plan_total[bucket]++;
     end
     if (in_garbage)
       for (int i = rows; i < 4; i++)
@@ -908,8 +968,10 @@ module rp_tile_tb;
     batch_beats++;
     if (batch_beats == peak_from_beat)
       peak_t0 = cyc;
-    if (batch_beats == peak_to_beat)
-      peak_t1 = cyc;
+    if (batch_beats == peak_to_beat) begin
+      peak_t1        = cyc;
+      peak_out_beats = out_beats;
+    end
     if (b.probe)
       probe_accept_cyc = cyc;
     last_accept_cyc = cyc;
@@ -1009,8 +1071,10 @@ module rp_tile_tb;
     if (m_axis_tuser[8] != end_flag)
       fail($sformatf("bucket %0d beat %0d: tuser[8] %b, expected %b", bucket, fill_beat, m_axis_tuser[8], end_flag));
     fill_beat++;
-    if (last)
-      fill_active = 1'b0;
+    if (last) begin
+      fill_active         = 1'b0;
+      fill_end_cyc[bucket] = cyc;
+    end
     if (m_axis_tuser[8] && batch_open)
       end_batch();
   endfunction
@@ -1436,8 +1500,8 @@ module rp_tile_tb;
     ring_op(OP_COUNTERS, 1'b0, 16'd0, 64'd0);
   endtask
 
-  task automatic write_splitters(bit sorted);
-    ring_op(OP_SPLITTERS, 1'b0, 16'd0, 64'(sorted));
+  task automatic write_splitters(int kind);
+    ring_op(OP_SPLITTERS, 1'b0, 16'd0, 64'(kind));
   endtask
 
   task automatic agent_wait_id(int id);
@@ -1537,17 +1601,19 @@ module rp_tile_tb;
     end
   endtask
 
-  task automatic agent_splitters(bit sorted);
+  task automatic agent_splitters(int kind);
     int          ids [$];
     int          id;
     int          flop;
     int          macro;
     int          h;
     agent_poll(2, 1'b1, 60);
-    if (sorted)
-      make_sorted_splitters();
-    else
-      make_random_splitters();
+    case (kind)
+      SPLIT_SORTED: make_sorted_splitters();
+      SPLIT_EVEN:   make_parity_splitters(1'b0);
+      SPLIT_ODD:    make_parity_splitters(1'b1);
+      default:      make_random_splitters();
+    endcase
     // flop splitters spaced by macro ones, so their handshakes rarely answer BUSY
     flop  = 0;
     macro = 31;
@@ -1570,7 +1636,7 @@ module rp_tile_tb;
     for (h = 0; h < 255; h++)
       if (split_model[h] != split_target[h])
         fail($sformatf("splitter %0d not written", h));
-    split_is_sorted = sorted;
+    split_is_sorted = kind != SPLIT_RANDOM;
   endtask
 
   task automatic ring_agent();
@@ -1582,7 +1648,7 @@ module rp_tile_tb;
         OP_PATIENT:   agent_until_ok(op_write, op_addr, op_data, 1'b1);
         OP_POLL:      agent_poll(int'(op_data[7:0]), op_data[8], int'(op_data[63:32]));
         OP_COUNTERS:  agent_counters();
-        OP_SPLITTERS: agent_splitters(op_data[0]);
+        OP_SPLITTERS: agent_splitters(int'(op_data[1:0]));
         default:      agent_wait_id(int'(op_data[31:0]));
       endcase
       op_pending = 1'b0;
@@ -1612,7 +1678,7 @@ module rp_tile_tb;
     logic [63:0] rdata;
     power_up();
     ring_read(ADDR_ID, rdata);
-    write_splitters(sorted);
+    write_splitters(sorted ? SPLIT_SORTED : SPLIT_RANDOM);
     open_input();
     wait_core(8);
   endtask
@@ -1659,13 +1725,18 @@ module rp_tile_tb;
   endtask
 
   // Test: peak
+  // Beat t carries slot t / 64 of buckets 4m to 4m + 3 (m = t mod 64), which
+  // lie in four different banks. Every bucket stops at 15 rows, so no fill is
+  // due before the tlast beat and the reader leaves every bank to the lanes.
   task automatic test_peak();
     real rate;
     bring_up(1'b1);
-    peak_from_beat = 257;
-    peak_to_beat   = 1281;
-    gen_begin(GEN_PEAK, 1536, 1'b1);
+    peak_from_beat = 1;
+    peak_to_beat   = 960;
+    gen_begin(GEN_PEAK, 960, 1'b1);
     wait_batches(1, 20000);
+    if (peak_out_beats != markers_seen)
+      fail($sformatf("peak: %0d beats other than the reset marker left before the tlast beat", peak_out_beats - markers_seen));
     rate = 4.0 * real'(peak_to_beat - peak_from_beat) / (real'(lanes) * real'(peak_t1 - peak_t0));
     note($sformatf("peak: beats %0d to %0d took %0d cycles with %0d lanes", peak_from_beat, peak_to_beat,
                    peak_t1 - peak_t0, lanes));
@@ -1673,15 +1744,20 @@ module rp_tile_tb;
   endtask
 
   // Test: latency
+  // The trials start at different times, and every one must take the same
+  // number of edges, because the pipeline and the reader's delay are fixed in
+  // an idle tile.
   task automatic test_latency();
     int bucket;
     int end_to_end;
+    int first;
     int worst;
     worst = 0;
+    first = -1;
     bring_up(1'b1);
     wait_idle(32, 400);
-    for (int trial = 0; trial < 4; trial++) begin
-      bucket = 16 * (4 * trial + 1) + trial;
+    for (int trial = 0; trial < 8; trial++) begin
+      bucket = 16 * (4 * (trial % 4) + 1) + trial;
       for (int beat = 0; beat < 4; beat++) begin
         for (int i = 0; i < 4; i++)
           spec_bucket(i, bucket);
@@ -1692,20 +1768,85 @@ module rp_tile_tb;
       end_to_end = fill_first_seen[bucket] - 1 - probe_accept_cyc;
       note($sformatf("latency: bucket %0d, fourth beat taken at edge %0d, beat 0 presented after edge %0d, %0d edges",
                      bucket, probe_accept_cyc, fill_first_seen[bucket] - 1, end_to_end));
+      if (first < 0)
+        first = end_to_end;
+      else if (end_to_end != first)
+        fail($sformatf("latency: bucket %0d took %0d edges, the first trial %0d", bucket, end_to_end, first));
       if (end_to_end > worst)
         worst = end_to_end;
-      wait_idle(32, 400);
+      wait_idle(32 + 3 * trial, 400);
     end
     end_batch_with_tlast(2000);
     note($sformatf("latency: worst %0d edges end to end; the figure subtracts the reader delay D = %0d", worst, READER_DELAY));
+    if (worst - READER_DELAY > 16)
+      fail($sformatf("latency to the bank write is %0d cycles, above the limit of 16", worst - READER_DELAY));
     $display("FIGURE uncontended_latency_cycles %0d", worst - READER_DELAY);
+  endtask
+
+  // Every bucket but the due one is brought to its slot in the bank, and the
+  // due one to the start of a fill
+  task automatic prime_hot_bank(int bank, int due);
+    int rows [$];
+    int count;
+    plan_from_scoreboard();
+    for (int b = 0; b < 256; b++) begin
+      count = 0;
+      if (b == due)
+        count = (16 - plan_total[b] % 16) % 16;
+      else
+        while (slot_bank(b, plan_total[b] + count) != bank)
+          count++;
+      for (int n = 0; n < count; n++)
+        rows.push_back(b);
+    end
+    push_bucket_list(rows, 1'b0);
+    wait_input_drained(4000);
+    wait_idle(40, 4000);
+  endtask
+
+  // The due bucket's 16 rows, then a row at the bank for every other bucket
+  // that it does not fill, so that the lanes ask for the bank in every cycle.
+  // The reader is never starved, so the due fill must leave before the last
+  // of those rows is even taken. The rows that fill their buckets come after
+  // it, and every bucket moves on to its slot in the next bank.
+  task automatic hot_bank(int bank, int due);
+    int rows [$];
+    int filling [$];
+    int start;
+    plan_from_scoreboard();
+    for (int b = 0; b < 256; b++)
+      if (b != due) begin
+        if (slot_bank(b, plan_total[b]) != bank)
+          fail($sformatf("hot bank %0d: bucket %0d is not at its slot in the bank", bank, b));
+        if (plan_total[b] % 16 == 15)
+          filling.push_back(b);
+        else
+          rows.push_back(b);
+      end
+    start = cyc;
+    fill_end_cyc[due] = -1;
+    push_bucket_rows(due, 16, 1'b0);
+    push_bucket_list(rows, 1'b1);
+    wait_input_drained(4000);
+    wait_idle(40, 4000);
+    if (fill_end_cyc[due] < start)
+      fail($sformatf("hot bank %0d: fill of bucket %0d did not leave", bank, due));
+    else if (fill_end_cyc[due] > probe_accept_cyc)
+      fail($sformatf("hot bank %0d: fill of bucket %0d waited for the lanes to leave the bank", bank, due));
+    else
+      note($sformatf("hot bank %0d: fill of bucket %0d left after %0d cycles, the last lane row was taken after %0d",
+                     bank, due, fill_end_cyc[due] - start, probe_accept_cyc - start));
+    push_bucket_list(filling, 1'b0);
+    wait_input_drained(4000);
+    wait_idle(40, 4000);
   endtask
 
   // Test: bank collisions and rows of one bucket
   task automatic test_collisions();
-    int b0;
-    int b1;
-    int target;
+    int         b0;
+    int         b1;
+    int         target;
+    logic [3:0] lanes_of_bucket;
     bring_up(1'b1);
     out_mode = OUT_RANDOM;
     out_pct  = 80;
@@ -1725,6 +1866,27 @@ module rp_tile_tb;
       endcase
     end
     wait_input_drained(4000);
+
+    // Same bucket in consecutive cycles on two to four lanes, output open
+    out_mode = OUT_ALWAYS;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 120; i++) begin
+      case (i % 8)
+        0: lanes_of_bucket = 4'b0011;
+        1: lanes_of_bucket = 4'b1110;
+        2: lanes_of_bucket = 4'b0101;
+        3: lanes_of_bucket = 4'b1111;
+        4: lanes_of_bucket = 4'b1010;
+        5: lanes_of_bucket = 4'b0110;
+        6: lanes_of_bucket = 4'b1001;
+        default: lanes_of_bucket = 4'b1100;
+      endcase
+      for (int lane = 0; lane < 4; lane++)
+        spec_bucket(lane, lanes_of_bucket[lane] ? 'h66 : rand_below(256));
+      push_spec_beat(4, 1'b0, 1'b0);
+    end
+    wait_input_drained(4000);
+    out_mode = OUT_RANDOM;
 
     // Four lanes on one bank
     /*verilator unroll_disable*/
@@ -1764,6 +1926,14 @@ module rp_tile_tb;
     wait_batches(batches_done + 1, 2000);
     push_buckets(1, 'h07, 0, 0, 0, 1'b1);
     wait_batches(batches_done + 1, 2000);
+
+    // A fill due while the lanes ask for one of its banks in every cycle,
+    // for each bank in turn
+    wait_idle(16, 400);
+    prime_hot_bank(0, 'h5A);
+    for (int bank = 0; bank < 16; bank++)
+      hot_bank(bank, 'h5A);
+    end_batch_with_tlast(20000);
 
     // Few hot buckets, partial beats, gaps and back-pressure
     hot_count = 0;
@@ -1897,6 +2067,26 @@ module rp_tile_tb;
     wait_input_drained(12000);
     out_mode = OUT_ALWAYS;
     wait_idle(40, 4000);
+
+    // Fill started with rows in flight: 32 rows of bucket 0x0B back to back
+    // while the output is stalled, first with its first fill at the output
+    // register, then with that fill in the window behind a fill of 0x2B
+    push_bucket_rows('h0B, (16 - bucket_rows['h0B].size() % 16) % 16, 1'b0);
+    push_bucket_rows('h2B, (16 - bucket_rows['h2B].size() % 16) % 16, 1'b0);
+    wait_input_drained(2000);
+    wait_idle(40, 4000);
+    for (int round = 0; round < 2; round++) begin
+      out_mode = OUT_NEVER;
+      if (round == 1) begin
+        push_bucket_rows('h2B, 16, 1'b0);
+        wait_input_drained(400);
+      end
+      push_bucket_rows('h0B, 32, 1'b0);
+      wait_input_drained(2000);
+      wait_core(60);
+      out_mode = OUT_ALWAYS;
+      wait_idle(40, 4000);
+    end
 
     end_batch_with_tlast(20000);
     wait_idle(16, 400);
@@ -2054,7 +2244,7 @@ module rp_tile_tb;
     ring_bg_pct = 50;
 
     // Splitters and an open input
-    write_splitters(1'b1);
+    write_splitters(SPLIT_SORTED);
     root = split_model[0];
     open_input();
     wait_core(8);
@@ -2102,6 +2292,25 @@ module rp_tile_tb;
     ids.delete();
     ring_patient(ADDR_SPLITTER + 16'd150, split_model[150]);
     open_input();
+    check_counters();
+
+    // Keys at every splitter and one either side, on every lane, with even
+    // splitters and then odd ones
+    ring_bg_pct = 20;
+    for (int odd = 0; odd < 2; odd++) begin
+      close_input();
+      write_splitters(odd == 1 ? SPLIT_ODD : SPLIT_EVEN);
+      open_input();
+      target = batches_done + 1;
+      /*verilator unroll_disable*/
+      for (int h = 0; h < 255; h++)
+        for (int offset = -1; offset <= 1; offset++) begin
+          for (int i = 0; i < 4; i++)
+            spec_key(i, split_model[h] + 64'(offset));
+          push_spec_beat(4, h == 254 && offset == 1, 1'b0);
+        end
+      wait_batches(target, 8000);
+    end
     check_counters();
   endtask
 
@@ -2304,13 +2513,21 @@ module rp_tile_tb;
     open_input();
     wait_idle(16, 400);
 
-    // SR-2: a slot freed in the cycle the next row of its bucket reads the counts
+    // SR-2: a slot freed in the cycle the next row of its bucket reads the
+    // counts. A full fill of bucket 0x27 holds the output register, so beat 0
+    // of bucket 7 still waits in the window when the output opens. The 17th
+    // row of bucket 7 comes on lane offset mod 4, behind rows of bucket 0x27.
     for (int offset = 0; offset < 25; offset++) begin
       out_mode = OUT_NEVER;
+      push_bucket_rows('h27, 16 - bucket_rows['h27].size(), 1'b0);
+      wait_input_drained(400);
       push_bucket_rows(7, 16 - bucket_rows[7].size(), 1'b0);
       wait_input_drained(400);
       wait_core(40);
-      push_buckets(1, 7, 0, 0, 0, 1'b0);
+      for (int i = 0; i < offset % 4; i++)
+        spec_bucket(i, 'h27);
+      spec_bucket(offset % 4, 7);
+      push_spec_beat(offset % 4 + 1, 1'b0, 1'b0);
       wait_input_drained(400);
       since = last_accept_cyc;
       while (cyc - since < offset)
@@ -2319,6 +2536,32 @@ module rp_tile_tb;
       wait_idle(30, 600);
       if (bucket_rows[7].size() != 1)
         fail($sformatf("bucket %0d holds %0d rows after its fill left", 7, bucket_rows[7].size()));
+    end
+
+    // Held row misses the announcement: a full unread fill of bucket 7 waits
+    // in the window behind a fill of bucket 0x27, and six more rows of bucket
+    // 7 come on one lane in consecutive cycles. Four wait in the lane queue,
+    // the fifth is held in the update stage when beats 0 and 1 leave.
+    for (int lane = 0; lane < 4; lane++) begin
+      out_mode = OUT_NEVER;
+      push_bucket_rows('h27, 16 - bucket_rows['h27].size(), 1'b0);
+      wait_input_drained(400);
+      push_bucket_rows(7, 16 - bucket_rows[7].size() % 16, 1'b0);
+      wait_input_drained(400);
+      wait_core(40);
+      /*verilator unroll_disable*/
+      for (int beat = 0; beat < 6; beat++) begin
+        for (int i = 0; i < lane; i++)
+          spec_bucket(i, 'h28 + i);
+        spec_bucket(lane, 7);
+        push_spec_beat(lane + 1, 1'b0, 1'b0);
+      end
+      wait_input_drained(400);
+      wait_core(40);
+      out_mode = OUT_ALWAYS;
+      wait_idle(30, 600);
+      if (bucket_rows[7].size() != 6)
+        fail($sformatf("bucket %0d holds %0d rows after its fill left, expected 6", 7, bucket_rows[7].size()));
     end
     end_batch_with_tlast(20000);
     wait_idle(16, 400);
@@ -2473,7 +2716,7 @@ module rp_tile_tb;
     for (int batch = 0; batch < 7; batch++) begin
       if (batch != 0 && chance(40)) begin
         close_input();
-        write_splitters(chance(50));
+        write_splitters(chance(50) ? SPLIT_SORTED : SPLIT_RANDOM);
         open_input();
       end
       hot_count = 0;
@@ -2596,8 +2839,8 @@ module rp_tile_tb;
     peak_to_beat        = -1;
     peak_t0             = 0;
     peak_t1             = 0;
+    peak_out_beats      = 0;
     tready_seen         = 1'b0;
-    bucket_groups       = 64;
     op_pending          = 1'b0;
     wait_pending        = 1'b0;
     core_reset_seen_k   = -FAR;
@@ -2606,11 +2849,13 @@ module rp_tile_tb;
       plan_total[b]      = 0;
       fill_start_cyc[b]  = 0;
       fill_first_seen[b] = 0;
+      fill_end_cyc[b]    = 0;
     end
     for (int h = 0; h < 255; h++) begin
       split_model[h]  = 64'd0;
       split_target[h] = 64'd0;
       split_sorted[h] = 64'd0;
+      split_low[h]    = 64'd0;
     end
 
     ring_cyc           = 0;

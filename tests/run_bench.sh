@@ -16,7 +16,7 @@ else
   echo "building in $build"
   rm -rf "$build/obj"
 fi
-if [ ! -x "$build/obj/sim" ] && ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+if [ ! -x "$build/obj/sim" ] && ! verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps \
     --top-module rp_tile_tb -Mdir "$build/obj" -o sim \
     tb/rp_tile_tb.sv $files sim/*.v > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"
