@@ -77,7 +77,9 @@ ineligible, until the reader announces the beat that held its slot.
 A row for which c - freed reaches 32 would alias onto a free slot. It cannot
 arise, because a waiting row sits in a lane queue (the request and write
 registers only hold eligible rows), and four lanes of four entries hold at most
-16 waiting rows. With a deeper queue the counts would need a sixth bit.
+16 waiting rows. So lanes times queue depth must not exceed 16. A deeper
+queue would need a sixth count bit, and a queue of five entries fails both the
+pipeline model and the unit testbench (see `Model checking`_).
 
 Rows on their way to the banks
 ==============================
@@ -230,9 +232,24 @@ Output register
 ===============
 
 ``rp_out_stage`` holds the beat on ``m_axis``, taking the window's head beat
-whenever it is empty or its beat is taken. Absent rows leave as zeros. After
-every reset its first beat is the reset marker, and ``m_axis_tvalid`` is low
-while ``rst`` is high.
+whenever it is empty or its beat is taken, so one beat can leave every cycle.
+Absent rows leave as zeros. After every reset its first beat is the reset
+marker, and ``m_axis_tvalid`` is low while ``rst`` is high. While
+``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat holds.
+
+``m_axis_tready`` must not reach a clock-gate enable. The port budget leaves
+345 ps of the cycle outside the tile, and a gate's clock arrives about 150 ps
+ahead of the registers' clock, with 85 to 120 ps of setup, so such a path
+cannot close once the clock tree is built. The output register's gate
+therefore opens whenever a beat is on offer (the reset marker or a complete
+head beat, both decided from registers), and ``m_axis_tready`` only selects in
+the data path between the new beat and the held one. In the reader, the 15
+announcement bits load whenever the head beat is complete, and only
+``announce_valid`` is set from the pop itself. The head pointers, the window's
+valid bits, the free count and the head's wait count take the pop as a data
+path enable. Every other gate enable in the engine is decided from registers,
+and the engine has no other port input: its lane inputs come from the lanes'
+output registers.
 
 Decisions
 =========
@@ -280,18 +297,33 @@ These choices were made in the design of the engine, beyond the plan.
      - Partial fills are found by walking all 256 buckets through the read
        stage, after all full fills have started. The walk takes 256 cycles
        and runs beside the output of about 576 flush beats.
+   * - 9
+     - ``m_axis_tready`` enters no clock-gate enable, only data path
+       selects and ungated flops, because a gate's early clock leaves a path
+       from the port no time. The output register costs one load mux a bit,
+       and it is clocked while a beat waits under back-pressure.
 
 Model checking
 ==============
 
 Two Murphi models check the protocol before and beside the RTL
-(``make -C model/murphi``, with rumur). Both run at 2 lanes, 2 buckets, 2 bank
-groups, beats of 2 rows, fills of 2 beats (counts modulo 8), lane queues of 2
-entries and a window of 2 fills, with one batch of a bounded number of rows.
-These keep the design's ratios: lanes times queue depth equals the slots of a
-bucket, the counts wrap at two fills, and the window holds two fills. Both
-check ownership (no unread row overwritten, no slot read before its row is
-written), data and order (each row leaves exactly once, and the rows of a
+(``make -C model/murphi``, with rumur). Both run at 2 lanes, 2 bank groups,
+beats of 2 rows, fills of 2 beats (counts modulo 8), lane queues of 2 entries
+and a window of 2 fills, with one batch of a bounded number of rows. These keep
+the design's ratios: lanes times queue depth equals the slots of a bucket, the
+counts run modulo two fills, and the window holds two fills.
+
+Each model runs in two configurations. With two buckets, rows of different
+buckets meet on banks, in the queues and in the pending list, but a batch of 6
+or 8 rows never takes a count past 7, so the counts never wrap. With one
+bucket and a batch of up to 9 rows (messages) or 16 rows (pipeline), the
+counts wrap while the output is held: a third fill reuses the slots and the
+fill parity of the first, and in the pipeline model a fourth fill those of the
+second. Only this configuration checks the bound of lanes times queue depth,
+count aliasing, and an in-flight compare whose parity two fills share.
+
+Both check ownership (no unread row overwritten, no slot read before its row
+is written), data and order (each row leaves exactly once, and the rows of a
 bucket in arrival order), that the engine is empty with its tables cleared
 after the end beat, and deadlock: any reachable state from which no rule
 changes anything is an error, and the only such state allowed is the end of
@@ -311,26 +343,44 @@ register, queues, request and write registers, round robin per bank, registered
 grants, bank contents, the push register, pending list, candidate, window,
 read path, registered urgency, announcements, the walk and the output
 register. Its inputs are the rows of each cycle (packed from lane 0, as the
-input stream packs them), the end marker and ``m_axis_tready``.
+input stream packs them), the end marker and ``m_axis_tready``. The output
+register's load mux and the announcement fields that load on every complete
+head beat change no cycle of the protocol, so the model is the same for
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 14 26
+   :widths: 30 10 10 16 12 22
 
    * - Model
+     - Buckets
      - Rows
      - States
      - Time
      - Result
    * - Messages
+     - 2
      - up to 6
      - 17,260,532
-     - 163 s
+     - 171 s
+     - no error
+   * - Messages
+     - 1
+     - up to 9
+     - 5,548,172
+     - 56 s
      - no error
    * - Pipeline
+     - 2
      - up to 8
      - 2,098,039
-     - 95 s
+     - 97 s
+     - no error
+   * - Pipeline
+     - 1
+     - up to 16
+     - 709,879
+     - 31 s
      - no error
 
 Times are with three threads. Neither model found an error in the design as it
@@ -339,30 +389,48 @@ model/murphi mutants``), and each fault was found:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 18 10 44 28
 
    * - Model
+     - Buckets
      - Fault
      - Reported
    * - Messages
+     - 2
      - Eligibility decided when the counts are read, not when the queue entry
        is written
      - deadlock
    * - Messages
+     - 2
      - Fill started without the in-flight compare
      - slot read before its row was written
    * - Pipeline
+     - 2
      - No announcement bypass on the count read
      - deadlock
    * - Pipeline
+     - 2
      - A row held in the update stage does not follow announcements
      - deadlock
    * - Pipeline
+     - 2
      - No count forward between the assignment stages
      - unread row overwritten
    * - Pipeline
+     - 2
      - Fill started without the in-flight compare
      - slot read before its row was written
+   * - Pipeline
+     - 1
+     - Lane queues one entry deeper than the counts allow
+     - unread row overwritten
+
+The deeper queue passes the two-bucket pipeline model (2,141,963 states, no
+error), because its counts never wrap. That is why the one-bucket
+configurations exist. The one-bucket message model with the deeper queue
+reported an unread row overwritten once, after 17,392,152 states and 152 s,
+but a second run had not reached it at the five-minute limit, so that fault
+is left to the pipeline model and the unit testbench.
 
 What the models leave out:
 
@@ -377,9 +445,10 @@ What the models leave out:
 * Fairness. A grant that one requester could lose forever is not a deadlock
   in the models; in the RTL round robin and the urgent head beat bound every
   wait.
-* The message model allows batches of at most 6 rows, and the pipeline model
-  of at most 8. At 6 rows the pipeline model does not yet reach the fault of
-  a held row that misses its announcement.
+* Long batches. With two buckets the batches stop at 6 and 8 rows, so the
+  counts wrap only in the one-bucket runs, where no other bucket competes for
+  banks, queue entries or the pending list. At 6 rows the pipeline model does
+  not yet reach the fault of a held row that misses its announcement.
 * In the pipeline model the room of the pending list counts a fill taken in
   the same cycle; the RTL leaves it uncounted and so stalls up to one cycle
   earlier.
@@ -389,11 +458,38 @@ Measured results
 
 The unit testbench (``tests/unit/bucket_engine_tb.sv``, run by
 ``tests/unit/bucket_run.sh``) plays the lanes and checks every output beat
-against the rows taken, bucket by bucket. It was run in Verilator at
-``LANES`` 4, 3 and 2, and at ``LANES`` 4 also in the team's four-state
-simulator; all cases passed. Four faults put into copies of the RTL (no
-announcement bypass, a held row that ignores announcements, no in-flight
-compare, no count forward) each made it fail.
+against the rows taken, bucket by bucket, and checks that a beat offered
+without ``m_axis_tready`` stays unchanged until it is taken. It was run in
+Verilator at ``LANES`` 4, 3 and 2 with seeds 1 to 3, and at ``LANES`` 4 also
+in the team's four-state simulator; all cases passed.
+``tests/unit/bucket_mutants.sh`` puts six faults into copies of the RTL, one
+at a time, and each made the testbench fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Mutant
+     - Fault
+     - First report
+   * - ``bypass``
+     - No announcement bypass on the count read
+     - hang in ``sustained``
+   * - ``snoop``
+     - A row held in the update stage ignores announcements
+     - hang in ``sustained``
+   * - ``forward``
+     - No count forward between the assignment stages
+     - no fill in ``latency``
+   * - ``inflight``
+     - Fill started without the in-flight compare
+     - row out of order in ``one_bucket_every_cycle``
+   * - ``depth``
+     - Lane queues of five entries, one more than the counts allow
+     - row out of order in ``one_bucket_every_cycle``
+   * - ``hold``
+     - Output register loaded without ``m_axis_tready``
+     - beat changed under back-pressure in ``backpressure``
 
 .. list-table::
    :header-rows: 1
@@ -412,25 +508,33 @@ compare, no count forward) each made it fail.
      - 1.000
      - 1.0
    * - Sustained, 65,536 rows, uniform buckets, flush included, LANES 4
-     - 0.814 to 0.822
+     - 0.822
      - at least 0.8
    * - Sustained, the same, LANES 3 and 2
-     - 0.897, 0.948
+     - 0.896 to 0.897, 0.947 to 0.948
      -
 
 The sustained figure counts engine cycles from the first row taken to the end
-beat taken, over several seeds; the tile adds the ten cycles of the search
-pipeline, which changes it by less than 0.001.
+beat taken; the tile adds the ten cycles of the search pipeline, which changes
+it by less than 0.001. The tile's testbench gives 0.820 for its workload run,
+a peak of 1.000 and 15 cycles to the bank write. The four-state simulator,
+whose random numbers differ, gave 0.820 for the same unit run.
 
 Size and timing
 ===============
 
-The engine was synthesized alone at the slow corner (SS, 689.6 ps), with
-registers kept as written and no placement. The estimate of the synthesis,
-with wires, clock tree and port buffers estimated, meets the clock with 0.5 ps
-to spare. The closest paths are the in-flight compare of the candidate fill
-into the candidate's clock gate, and the 256-way count read into the update
-stage (10 ps). Cell counts, with the 16 SRAMs counted as one cell each:
+The tile was synthesized at ``LANES`` = 4 at the slow corner (SS, 689.6 ps),
+with registers kept as written and unit boundaries kept. The engine takes
+about 48,000 of its 82,195 cells, with the 16 SRAMs counted as one cell each.
+Synthesized alone, with its own port buffers, the engine came to 52,841
+cells. The estimate of the synthesis, with wires, clock tree and port buffers
+estimated, meets the clock with 2 ps to spare, on a path in a search lane.
+Its latest paths from ``m_axis_tready`` end at the output register's valid
+flop and the window's free count, with 17 ps to spare, where the committed
+RTL had 25 ps, because the port now also drives the load mux of the 587
+output bits. The synthesis times clock gates as if their clock came with the
+registers', so it does not show the gate paths of ER-2 in the *Design
+review* document.
 
 .. list-table::
    :header-rows: 1
@@ -441,29 +545,57 @@ stage (10 ps). Cell counts, with the 16 SRAMs counted as one cell each:
      - Flops
      - Plan's estimate
    * - ``rp_slot_assign``
-     - 23,214
+     - 21,760
      - 3,980
      - 22,000
    * - ``rp_lane_queue`` (4)
-     - 7,292
+     - 7,367
      - 3,492
      - 5,000
    * - ``rp_bank_arbiter`` and ``rp_bank`` (16)
-     - 8,269
+     - 6,317
      - 272
      - 6,000
-   * - ``rp_flush_reader`` and ``rp_out_stage``
-     - 13,840
+   * - ``rp_flush_reader``
+     - 10,778
+     - 4,994
+     -
+   * - ``rp_out_stage``
+     - 1,792
+     - 589
+     -
+   * - Flush reader and output stage together
+     - 12,570
      - 5,583
      - 6,500
    * - Engine total
-     - 52,841
+     - 48,018
      - 13,327
      - 39,500
 
 The reader is over its estimate mainly by the window of eight beats (4,096
 data flops against the plan's four beats), the lane queues by their request
-registers, and the banks by the 128-bit write select of each bank.
+registers, and the banks by the 128-bit write select of each bank. The load
+mux of the output register added 79 cells to the output stage. Between two
+runs the slot assignment moved by 729 cells with no change of its RTL, which
+is the noise of the synthesis.
+
+The placed tile, after the clock tree, was timed at the slow corner with
+parasitics estimated from placement, on the engine before the change of ER-2.
+The engine's closest paths then had these slacks, which are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Slack at SS
+   * - In-flight compare of the candidate fill into the candidate's gate
+     - +143 ps
+   * - 256-way count read into the update stage
+     - +32 ps
+   * - Reader's pick in the grant cycle
+     - +43 ps
 
 Cases for the testbench
 =======================
@@ -496,3 +628,16 @@ ineligible in the queues. When the output opens, the second fill must start
 only after its last row is written; its beats must carry those rows, not the
 first fill's. A batch of a single beat, ended at once, checks the same at the
 end of a batch.
+
+**Counts that wrap.** One bucket receives a row on every lane in every cycle
+while ``m_axis_tready`` is mostly low (``one_bucket_every_cycle``), so that
+one fill waits unread, the next fill's rows fill every lane queue, and the
+third fill's rows wait in the update stage with counts 32 apart from the
+first's. Every row must leave once, in order. With queues of five entries the
+lanes hold 20 waiting rows, a third-fill row's count minus the freed count
+wraps below 16, and the row is taken as eligible and written over an unread
+row. That is the mutant ``depth``.
+
+**Output held under back-pressure.** While ``m_axis_tvalid`` is high and
+``m_axis_tready`` low, the beat on the port must not change. The monitor
+checks this in every case, and the mutant ``hold`` fails it.

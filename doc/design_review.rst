@@ -8,6 +8,9 @@ to break it from three sides (ordinary operation, limits and errors and mode
 changes, and budgets), working concrete cases through it and recomputing its
 budgets. Each finding was shown with a failing case, and the plan was fixed.
 A second review of the fixed plan found three more cases, SR-1 to SR-3.
+The bucket engine's RTL then changed the plan's slot mapping and window, and
+that change (ER-1) was reviewed against the plan in the same way, which found
+ER-2 to ER-4.
 
 Tests named ``+test=NAME`` are testbench runs. The protocol model is the model
 check of the bucket protocol described in the *Bucket engine* document.
@@ -174,3 +177,50 @@ check of the bucket protocol described in the *Bucket engine* document.
        clears the sticky ``core_reset`` bit, which it does only once upstream
        is back at a batch boundary.
      - ``core_reset``, ``review_cases``
+   * - ER-1
+     - The change itself. With the plan's mapping (slot j of bucket b in group
+       b[1:0]) the four beats of a fill share four banks, and a window of four
+       beats gave about 0.70 rows per lane per cycle in the reference model
+       and a window of eight 0.77 to 0.78 in the RTL.
+     - change
+     - Beat k of bucket b lies in group (b + k) mod 4, with a window of eight
+       beats, a pending list of 32 fills and a request register in each lane.
+       Reviewed against the plan, with the findings ER-2 to ER-4.
+     - ``workload``, ``peak``, ``latency``, the unit testbench and the
+       protocol models
+   * - ER-2
+     - ``m_axis_tready`` arrives 345 ps into the cycle. Through the output
+       register's take and pop it reached the output register's clock gate
+       and the reader's announcement gate, whose clocks arrive about 150 ps
+       ahead of the registers' and which need 85 and 119 ps of setup. After
+       the clock tree at SS they missed by 20.3 and 16.4 ps, and repair could
+       not close them.
+     - serious
+     - The output register's gate opens for any beat on offer, decided from
+       registers, and ``m_axis_tready`` only steers a load mux in the data
+       path. The 15 announcement bits load on every complete head beat, and
+       only ``announce_valid`` follows the pop. No other gate enable in the
+       engine depends on a port.
+     - Placed timing after the clock tree at SS, ``backpressure``, and the
+       unit testbench's hold check with its mutant ``hold``
+   * - ER-3
+     - Neither protocol model wrapped its counts (batches of at most 8 and 6
+       rows, counts modulo 8). The bound of lanes times queue depth, count
+       aliasing and the parity of a third fill went unchecked, and a queue
+       one entry too deep passed the pipeline model.
+     - minor
+     - A one-bucket configuration of each model (16 and 9 rows, output held)
+       in which the counts wrap, and a mutant with the queue one entry too
+       deep that each must report.
+     - Protocol models with one bucket and their mutants, and the unit
+       testbench's mutant ``depth``
+   * - ER-4
+     - The specification still gave the plan's slot mapping (slot 9 of 0x2D in
+       bank 5), at most two pending fills instead of a list of 32, a window of
+       four beats, registered reader requests in the track count, and no
+       measured throughput.
+     - minor
+     - The specification's slot assignment, lane queues, flush reader,
+       throughput and bank field track sections follow the RTL and the
+       measured figures.
+     - Reading of the specification against the *Bucket engine* document

@@ -139,11 +139,15 @@ counts modulo 32, the rows assigned and the rows freed by the reader. Rows of
 one cycle take consecutive slots of their bucket in lane order, so the slots
 of a bucket follow arrival order.
 
-Slot j of bucket b lives in group b[1:0], in bank j[1:0] of that group, at word
-{b[7:2], j[3:2]}. For example, slot 9 of bucket 0x2D is in group 1, bank 1 of
-the group (bank 5 overall), word 0x2E. The four slots of one output beat are
-in the four banks of the group at one word, so a fill is written and read
-without two of its beats' rows meeting on a bank.
+Slot j of bucket b is row j mod 4 of beat j / 4 of its fill. Beat k of bucket
+b lies in group (b + k) mod 4, and row r of the beat in bank r of that group,
+at word {b[7:2], k}. For example, slot 9 of bucket 0x2D is row 1 of beat 2, so
+it lies in group (1 + 2) mod 4 = 3, bank 1 of the group (bank 13 overall),
+word 0x2E. Each bank word belongs to exactly one bucket and slot. The four
+slots of one output beat are in the four banks of a group at one word, and the
+four beats of a fill are in four different groups. A fill is therefore written
+and read without two of its rows meeting on a bank, and the reader finds each
+row position of a fill in four banks instead of one.
 
 A row whose slot still holds an unread row of the previous fill is not
 refused. It goes into its lane queue marked ineligible and waits. Its
@@ -152,19 +156,27 @@ freed count as it is then plus any slot freed in that cycle, and again in
 every cycle in which a stall holds it there. Once in the queue, an entry is
 woken by the reader's announcements of freed slots, which also match an entry
 written in the same cycle. When a bucket's 16th row since its last flush is
-assigned, a full flush becomes pending for the bucket. At most two can be
-pending, told apart by a fill parity bit.
+written into its lane queue, a full fill becomes pending for the bucket. At
+most two full fills of one bucket are pending at a time, told apart by a fill
+parity bit (bit 4 of the count).
+
+A waiting row never runs two fills ahead of the freed count, which would make
+its count alias onto a free slot. That holds because only lane queue entries
+hold waiting rows, and lanes times queue depth (4 x 4) does not exceed the 16
+slots of a bucket. A deeper queue would need a sixth count bit.
 
 Lane queues
 -----------
 
-Each lane has a queue of four entries and a write register. An entry holds the
-row, its bucket, slot, word, fill parity and an eligible bit. In every cycle
-the lane registers one request, for its oldest eligible entry (cycle 13). The
-bank's grant comes back in the same cycle (cycle 14), and the lane moves the
-granted entry into its write register (row, bank and word) and registers its
-next request. The engine lowers ``advance`` when any lane queue could
-overflow.
+Each lane has a queue of four entries, a request register and a write
+register. An entry holds the row, its bucket, its count (slot and fill parity)
+and an eligible bit. Whenever the request register is free or its request is
+granted, the oldest eligible entry moves into it with its bank and word (cycle
+13). The bank's grant comes back in the same cycle (cycle 14). The granted
+request then moves into the write register and the next entry into the request
+register, so a lane can write one row every cycle and a queue entry is free one
+cycle after it is written. A request that loses stays and tries again. The
+engine lowers ``advance`` when any lane queue could overflow.
 
 Bank arbitration
 ----------------
@@ -186,12 +198,19 @@ of 16 rows for each of the 256 buckets.
 Flush reader
 ------------
 
-The reader takes pending fills in order for each bucket. It starts a fill only
-when no row of that fill is still in flight. It checks this by comparing the
-fill's bucket and parity with every lane queue entry and lane write register,
-so it cannot read a slot before its row has been written. A window of four
-512-bit beat registers is filled row by row, each row read whenever its bank
-is free. Beats leave in order, and each beat frees its four slots.
+The reader keeps a list of up to 32 pending fills in the order they
+completed, which keeps the fills of one bucket in order. It starts the oldest
+fill only when no row of that fill is still in flight. It checks this by
+comparing the fill's bucket and parity with every lane queue entry, request
+register and write register, so it cannot read a slot before its row has been
+written. The started fill's beats take places in a window of eight 512-bit
+beat registers, and each row is read whenever the lanes leave its bank free.
+In the grant cycle the reader picks, for each row position, the oldest window
+beat that needs that row and whose bank no lane takes. The bank reads in the
+next cycle, and the row lands in its beat register at the end of the cycle
+after. Once the head beat has waited four cycles with rows unread, its banks
+turn urgent and the lanes lose them. Beats leave in order, and each beat of a
+full fill frees its four slots.
 
 After a ``tlast`` beat the input stays closed. Once the input register, the
 search pipeline and the lane queues are empty, the reader flushes every
@@ -265,23 +284,60 @@ flush at the end of a batch, during which the input is closed.
 
 We define sustained throughput over one batch of 65,536 rows with keys spread
 evenly over the buckets, from the first beat taken to the batch's end beat,
-flush included, as the interface document states. When the design was
-planned, a cycle-level model of the arbitration, with lane queues of four
-entries and a window of four beats, gave an estimate of about 0.84 rows per
-lane per cycle inside such a batch.
-The flush adds about 576 output beats. Each of the 256 buckets is left with 0
-to 15 rows, which take 2.25 beats on average. Taking one beat a cycle for the
-flush, the batch takes about 65,536 / (4 x 0.84) + 576, or about 20,100
-cycles, which is about 0.82 rows per lane per cycle against the goal of 0.8.
-The reference model is to repeat this estimate and the workload run to
-measure the RTL. Neither has been run yet.
+flush included, as the interface document states. The flush adds about 576
+output beats with the input closed, since each of the 256 buckets is left with
+0 to 15 rows, which take 2.25 beats on average. At 0.8 the output port is busy
+80% of the time inside a batch, so the reader must keep up with the port.
+
+The planned arbitration fell short. With a window of four beats and lane
+queues of four entries, the reference model's throughput estimate gave about
+0.70, because the reader's reads take bank cycles from the lane writes and a
+window of four beats has no slack. The engine therefore has a window of eight
+beats, spreads the four beats of a fill over the four bank groups, keeps up to
+32 pending fills and gives each lane a request register (see the *Bucket
+engine* document). Measured on the RTL at ``LANES`` = 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Unit testbench
+     - Tile testbench
+     - Goal
+   * - Peak, rows per lane per cycle
+     - 1.000
+     - 1.000
+     - 1.0
+   * - Latency, beat taken to bank write, no contention
+     - 15 cycles
+     - 15 cycles
+     - at most 16
+   * - Reader delay D, last bank write to ``m_axis_tvalid``
+     - 6 cycles
+     - 6 cycles
+     -
+   * - Sustained, 65,536 rows, flush included
+     - 0.822
+     - 0.820
+     - at least 0.8
+
+The unit testbench counts from the lane outputs and was run with three seeds,
+and the tile's testbench measures at the ports. Its latency is the end-to-end
+figure less D.
+
+These remedies cost cells. In the first synthesis at ``LANES`` = 4, the bucket
+engine took about 47,300 of the tile's 81,455 cells, against the 39,500 that
+the cell budget below gives its units, and about 52,800 when it was
+synthesized alone with its own port buffers. The window of eight beats alone
+holds 4,096 data flops. With the output register's load mux, which keeps
+``m_axis_tready`` out of every clock-gate enable, the tile synthesizes to
+82,195 cells, of which the engine takes about 48,000.
 
 The batch size matters. A batch of 4,096 rows would take about 1,219 + 576
 cycles and reach only about 0.57, which is why the figure is defined over a
-large batch. At 0.8 the output port is busy 80% of the time inside a batch, so
-the reader must keep up with the port. If the RTL misses 0.8, the planned
-remedies are a window of eight beats, or a flush that overlaps the start of the
-next batch.
+large batch. A flush that overlaps the start of the next batch remains a
+further remedy, which the design does not need at 0.82.
 
 
 Clocks and clock gating
@@ -587,20 +643,21 @@ these:
 
    * - Wires crossing a bank column
      - Count
-   * - Lane write registers, 128 data bits and an 8-bit word for each of 4 lanes
-     - 544
-   * - Lane requests and grants
-     - about 25
+   * - Lane write registers, 128 data bits for each of 4 lanes
+     - 512
+   * - Lane requests (valid, bank and word) and grants, 4 lanes
+     - 56
    * - Read data, muxed group by group into one 512-bit bus
      - 512
-   * - Reader requests, words and grants, at the worst column
-     - up to 160
+   * - Reader's needs and picks for 8 window beats, their groups, urgent
+       flags and the four read words, decided in the grant cycle
+     - about 140
    * - Slot frees, pending fills and the in-flight check
-     - about 60
+     - about 100
    * - Total
-     - about 1,300
+     - about 1,320
 
-That is about 71% of the tracks left by a grid at its ceiling, and about 54%
+That is about 72% of the tracks left by a grid at its ceiling, and about 55%
 of those left by the planned grid. The horizontal channel adds about 700 M4
 tracks and 530 M6 tracks, which we have not counted. A window in the middle of
 the tile would need all 16 x 128 read bits to cross as well, about 3,200 wires

@@ -374,6 +374,8 @@ module rp_flush_reader #(
     end
   end
 
+  // The head pointers load on beat_pop, which comes from m_axis_tready, so
+  // they stay off a clock gate and take the enable in their data path.
   always @(posedge clk) begin
     if (rst) begin
       head <= {WINDOW_BITS{1'b0}};
@@ -465,11 +467,13 @@ module rp_flush_reader #(
     end
   end
 
+  // The fields load whenever a beat is ready and count only with
+  // announce_valid, which keeps m_axis_tready out of the gate's enable.
   wire announce_clk;
 
   rp_clock_gate u_announce_gate (
     .clk         (clk),
-    .enable      (beat_pop | rst),
+    .enable      (beat_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (announce_clk)
   );

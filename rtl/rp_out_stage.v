@@ -32,13 +32,13 @@ module rp_out_stage (
   reg         last;
 
   wire take;
-  wire load;
+  wire offer;
   wire out_clk;
 
   integer r;
 
   assign take = ~valid | m_axis_tready;
-  assign load = take & (marker_pending | beat_valid);
+  assign offer = marker_pending | beat_valid;
   assign pop = take & ~marker_pending & beat_valid;
 
   always @(posedge clk) begin
@@ -47,7 +47,7 @@ module rp_out_stage (
       marker_pending <= 1'b1;
     end else begin
       if (take) begin
-        valid <= marker_pending | beat_valid;
+        valid <= offer;
       end
       if (take) begin
         marker_pending <= 1'b0;
@@ -55,27 +55,32 @@ module rp_out_stage (
     end
   end
 
+  // The gate opens for any beat on offer, and m_axis_tready only steers the
+  // load mux. A port path into the enable misses setup, because the gate's
+  // clock arrives about 150 ps ahead of the registers' clock.
   rp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | rst),
+    .enable      (offer | rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    if (marker_pending) begin
-      data <= 512'd0;
-      keep <= 64'd0;
-      user <= 10'h200;
-      last <= 1'b1;
-    end else begin
-      for (r = 0; r < 4; r = r + 1) begin
-        data[r*128 +: 128] <= beat_mask[r] ? beat_data[r*128 +: 128] : 128'd0;
+    if (take) begin
+      if (marker_pending) begin
+        data <= 512'd0;
+        keep <= 64'd0;
+        user <= 10'h200;
+        last <= 1'b1;
+      end else begin
+        for (r = 0; r < 4; r = r + 1) begin
+          data[r*128 +: 128] <= beat_mask[r] ? beat_data[r*128 +: 128] : 128'd0;
+        end
+        // one flop a keep bit, so that no flop drives several pins
+        keep <= {{16{beat_mask[3]}}, {16{beat_mask[2]}}, {16{beat_mask[1]}}, {16{beat_mask[0]}}};
+        user <= {1'b0, beat_end, beat_bucket};
+        last <= beat_last;
       end
-      // one flop a keep bit, so that no flop drives several pins
-      keep <= {{16{beat_mask[3]}}, {16{beat_mask[2]}}, {16{beat_mask[1]}}, {16{beat_mask[0]}}};
-      user <= {1'b0, beat_end, beat_bucket};
-      last <= beat_last;
     end
   end
 

@@ -6,18 +6,27 @@ BUILD   ?= ../../build/murphi
 THREADS ?= 3
 LIMIT   ?= 300
 
-MODELS = bucket_messages bucket_pipeline
+# Each configuration is a model file with its WRAP setting
+CONFIGS = bucket_messages bucket_messages_wrap bucket_pipeline bucket_pipeline_wrap
 RUMUR_FLAGS = --deadlock-detection stuttering --threads $(THREADS)
 MODEL_CFLAGS = -O2 -mcx16
 
 .PHONY: all mutants clean
 
-all: $(MODELS:%=$(BUILD)/%.pass)
+all: $(CONFIGS:%=$(BUILD)/%.pass)
 
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/%.c: %.m | $(BUILD)
+# A setting that sed cannot find fails the build
+$(BUILD)/%.m: %.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%_wrap.m: %.m | $(BUILD)
+	sed "s/^  WRAP   : 0;/  WRAP   : 1;/" $< > $@
+	grep -q "^  WRAP   : 1;" $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
@@ -30,7 +39,7 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 	@grep -q "No error found" $(BUILD)/$*.log
 	@grep "states," $(BUILD)/$*.log | tee $@
 
-# Known faults: model, MUTANT value and the error its model must report
+# Known faults: configuration, MUTANT value and the error its model must report
 define MUTANTS
 bucket_messages 1 deadlock
 bucket_messages 2 slot read before its row was written
@@ -38,22 +47,24 @@ bucket_pipeline 1 deadlock
 bucket_pipeline 2 deadlock
 bucket_pipeline 3 unread row overwritten
 bucket_pipeline 4 slot read before its row was written
+bucket_pipeline_wrap 5 unread row overwritten
 endef
 export MUTANTS
 
 # Every known fault must be reported with its own error
-mutants: | $(BUILD)
+mutants: $(CONFIGS:%=$(BUILD)/%.m)
 	@fail=0; \
-	while read -r model value expect; do \
-	  name=$(BUILD)/$$model.mutant$$value; \
-	  sed "s/^  MUTANT : 0;/  MUTANT : $$value;/" $$model.m > $$name.m; \
+	while read -r config value expect; do \
+	  name=$(BUILD)/$$config.mutant$$value; \
+	  sed "s/^  MUTANT : 0;/  MUTANT : $$value;/" $(BUILD)/$$config.m > $$name.m; \
+	  grep -q "^  MUTANT : $$value;" $$name.m || exit 1; \
 	  rumur $(RUMUR_FLAGS) --output $$name.c $$name.m > /dev/null || exit 1; \
 	  $(CC) $(MODEL_CFLAGS) -o $$name.bin $$name.c -lpthread || exit 1; \
 	  timeout $(LIMIT) $$name.bin > $$name.log 2>&1; \
 	  if grep -q "^	$$expect" $$name.log; then \
-	    echo "$$model mutant $$value: reported: $$expect"; \
+	    echo "$$config mutant $$value: reported: $$expect"; \
 	  else \
-	    echo "$$model mutant $$value: NOT reported: $$expect"; fail=1; \
+	    echo "$$config mutant $$value: NOT reported: $$expect"; fail=1; \
 	  fi; \
 	done <<< "$$MUTANTS"; \
 	exit $$fail

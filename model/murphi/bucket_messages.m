@@ -2,15 +2,19 @@
 --
 -- Units: slot assignment, lane queues, bank arbiter and banks, flush reader,
 -- output. A message that its receiver does not expect in its present state is
--- an error. Sizes as in the pipeline model: 2 lanes, 2 buckets, beats of 2
--- rows, fills of 2 beats, queues of 2, a window of 2 fills. MUTANT selects a
--- known fault (0 is the design): 1 decides eligibility when the counts are
--- read instead of when the queue entry is written, 2 starts a fill without
--- the in-flight compare.
+-- an error. Sizes as in the pipeline model: 2 lanes, beats of 2 rows, fills
+-- of 2 beats, queues of 2, a window of 2 fills. WRAP 0 runs 2 buckets and up
+-- to 6 rows, WRAP 1 one bucket and up to 9 rows, so that the counts wrap.
+-- MUTANT selects a known fault (0 is the design): 1 decides eligibility when
+-- the counts are read instead of when the queue entry is written, 2 starts a
+-- fill without the in-flight compare.
 
 const
+  WRAP   : 0;
+  MUTANT : 0;
+
   LANES  : 2;
-  NB     : 2;
+  NB     : 2 - WRAP;
   ROWS   : 2;
   BEATS  : 2;
   SLOTS  : 4;
@@ -18,8 +22,7 @@ const
   DEPTH  : 2;
   WIN    : 4;
   PEND   : 4;
-  NROWS  : 6;
-  MUTANT : 0;
+  NROWS  : WRAP = 1 ? 9 : 6;
 
 type
   lane_t   : 0..LANES-1;

@@ -1,30 +1,37 @@
 -- Bucket engine pipeline, one rule firing per clock cycle
 --
--- Scaled down from the RTL: 2 lanes, 2 buckets, 2 bank groups, beats of 2
--- rows, fills of 2 beats, lane queues of 2 entries, a window of 2 fills and a
--- batch of at most NROWS rows. Beat k of bucket b lies in group b + k. The
--- ratios that matter are kept: lanes times queue depth equals the slots of a
--- bucket, counts wrap at two fills, and the window holds two fills. Stages,
--- tables, stalls and bypasses follow the RTL.
+-- Scaled down from the RTL: 2 lanes, 2 bank groups, beats of 2 rows, fills
+-- of 2 beats, lane queues of 2 entries and a window of 2 fills. Beat k of
+-- bucket b lies in group b + k. The ratios that matter are kept: lanes times
+-- queue depth equals the slots of a bucket, counts wrap at two fills, and the
+-- window holds two fills. Stages, tables, stalls and bypasses follow the RTL.
+-- WRAP 0 runs 2 buckets and up to 8 rows, which collide on banks and slots
+-- across buckets. WRAP 1 runs one bucket and up to 16 rows, so that the
+-- counts wrap and a third fill takes the first fill's slots and parity while
+-- the output is held.
 -- MUTANT selects a known fault (0 is the design): 1 drops the same-cycle
 -- announcement bypass on the count read, 2 stops a held row in the update
 -- stage from following announcements, 3 drops the count forward between the
--- two assignment cycles, 4 starts a fill without the in-flight compare.
+-- two assignment cycles, 4 starts a fill without the in-flight compare, 5
+-- makes the lane queues one entry deeper than the counts allow.
 
 const
+  WRAP   : 0;
+  MUTANT : 0;
+
   LANES  : 2;
-  NB     : 2;
+  NB     : 2 - WRAP;
+  GROUPS : 2;
   ROWS   : 2;
   BEATS  : 2;
   SLOTS  : 4;
   MODULO : 8;
-  DEPTH  : 2;
+  DEPTH  : MUTANT = 5 ? 3 : 2;
   WIN    : 4;
   FIFO   : 8;
-  NROWS  : 8;
+  NROWS  : WRAP = 1 ? 16 : 8;
   AGE    : 2;
-  NBANK  : 4;
-  MUTANT : 0;
+  NBANK  : GROUPS * ROWS;
 
   NOBODY : 0;
   READER : 3;
@@ -32,6 +39,7 @@ const
 type
   lane_t   : 0..LANES-1;
   bucket_t : 0..NB-1;
+  group_t  : 0..GROUPS-1;
   row_t    : 0..ROWS-1;
   beat_t   : 0..BEATS-1;
   slot_t   : 0..SLOTS-1;
@@ -226,9 +234,9 @@ type
 var
   s : State;
 
-function group_of(b : bucket_t; k : beat_t) : bucket_t;
+function group_of(b : bucket_t; k : beat_t) : group_t;
 begin
-  return (b + k) % NB;
+  return (b + k) % GROUPS;
 end;
 
 function bank_of(b : bucket_t; c : count_t) : bank_t;

@@ -182,7 +182,10 @@ module bucket_engine_tb #(
   end
 
   // output ready and monitor: the monitor sees the ready that the next rising
-  // edge samples
+  // edge samples, and a beat offered without ready must stay as it is
+  bit           beat_held = 1'b0;
+  logic [586:0] held_beat;
+
   always @(negedge clk) begin
     if (ready_random) begin
       m_axis_tready = ($urandom % 100) < ready_percent;
@@ -191,7 +194,13 @@ module bucket_engine_tb #(
     end
     if (rst) begin
       if (m_axis_tvalid) fail("m_axis_tvalid high in reset");
+      beat_held = 1'b0;
     end else begin
+      if (beat_held && (!m_axis_tvalid || {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast} != held_beat)) begin
+        fail("beat changed while m_axis_tready was low");
+      end
+      beat_held = m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast};
       if (m_axis_tvalid && first_valid_cycle < 0) begin
         first_valid_cycle = cycle;
       end
