@@ -43,8 +43,11 @@ export MACRO_ROWS_HALO_Y   = 1
 export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL             = $(RP_FLOW)/pdn.tcl
 
-# Placement
+# Placement. A site of padding on each side of every cell in global placement
+# spreads the pins of the group channels, whose ends overflowed in global
+# routing by a track or so without it.
 export PLACE_DENSITY          = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RP_FLOW)/scan.tcl
@@ -60,5 +63,7 @@ export CTS_CLUSTER_DIAMETER   = 40
 export HOLD_SLACK_MARGIN      = 5
 
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(RP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RP_FLOW)/global_route.tcl

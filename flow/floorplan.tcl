@@ -12,10 +12,13 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set target_utilization 0.63
 set aspect_ratio 1.5
 
-# A margin of 8 rows puts the core's corner on both the row and the 48 nm M4 track
+# A margin of 16 rows puts the core's corner on both the row and the 48 nm M4 track
 # grid, so a macro flush with the core's bottom has its pins on tracks. An even row
-# count keeps the die at exactly 1.5 to 1 in whole nanometres.
-set margin_rows 8
+# count keeps the die at exactly 1.5 to 1 in whole nanometres. The margin above and
+# below the bank rows carries the wires that turn out of the group channels' ends
+# (bank controls above, read data below); with 8 rows (2.16 um) those ends
+# overflowed in global routing.
+set margin_rows 16
 set row_step 2
 
 # Cell and macro area

@@ -79,6 +79,15 @@ if {$middle_channel < $channel} {
   utl::error FLW 904 [format "the core is too low for two bank rows: channel %.2f um" $middle_channel]
 }
 
+# Macros that stand back to back keep the spacing of wide metal (72 nm on M4)
+# between their obstructions, which fill them on M1 to M4.
+set macro_gap 0.072
+
+# Each group channel's ends at the core's top and bottom edges carry the wires
+# that turn out of the channel to the banks' end pins, and overflowed in global
+# routing by a track or two. The global placer keeps logic out of them.
+set channel_end 10.0
+
 set x $field_x0
 for {set group 0} {$group < 4} {incr group} {
   set left_x $x
@@ -89,7 +98,16 @@ for {set group 0} {$group < 4} {incr group} {
     set inst [dict get $banks [expr {4 * $group + $offset}]]
     place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orientation -exact
   }
-  set x [snap_up [expr {$right_x + $bank_width}] $core_x0 $site_width]
+
+  # Channel ends
+  set channel_x0 [expr {round(($left_x + $bank_width) * $dbu)}]
+  set channel_x1 [expr {round($right_x * $dbu)}]
+  foreach {end_y0 end_y1} [list $core_y0 [expr {$core_y0 + $channel_end}] [expr {$core_y1 - $channel_end}] $core_y1] {
+    set blockage [odb::dbBlockage_create $block $channel_x0 [expr {round($end_y0 * $dbu)}] \
+      $channel_x1 [expr {round($end_y1 * $dbu)}]]
+    $blockage setSoft
+  }
+  set x [snap_up [expr {$right_x + $bank_width + $macro_gap}] $core_x0 $site_width]
 }
 set field_x1 $x
 
@@ -120,7 +138,7 @@ foreach lane [lsort -integer [dict keys $regfiles]] {
   set ordered [lsort -real -decreasing -index 0 [lsort -index 1 $ordered]]
 
   set stripe_top [expr {$lane < 2 ? $core_y1 - $lane * $stripe : $bottom_y + (4 - $lane) * $stripe}]
-  set x_east $field_x0
+  set x_east [expr {$field_x0 - $macro_gap}]
   foreach item $ordered {
     set inst [lindex $item 2]
     set master [$inst getMaster]

@@ -1,4 +1,4 @@
-# Layout picture and placement density map of a DEF
+# Layout picture, placement density map and, once routed, the wiring of a DEF
 
 set platform $::env(LAYOUT_PLATFORM)
 set stem $::env(LAYOUT_PICTURES)
@@ -16,7 +16,8 @@ read_def $::env(LAYOUT_DEF)
 # The drawing commands need the GUI, which runs this and closes again.
 proc draw_pictures {stem} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 700.0}]
+  set pixels [expr {[info exists ::env(LAYOUT_PICTURE_PIXELS)] ? $::env(LAYOUT_PICTURE_PIXELS) : 700}]
+  set resolution [expr {$height / double($pixels)}]
 
   # Cells by their M1 shapes, and macros; the supply nets would hide the cells.
   gui::set_display_controls "*" visible false
@@ -37,6 +38,25 @@ proc draw_pictures {stem} {
   gui::set_heatmap Placement GridY 5
   save_image -resolution $resolution ${stem}_density.png
   gui::dump_heatmap Placement ${stem}_density.csv
+
+  # Signal wires of a routed design, supply nets left out
+  if {$::routed} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -resolution $resolution ${stem}_routed.png
+  }
+}
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
 
 gui::show "draw_pictures $stem" false

@@ -3,6 +3,7 @@
 
 set ::scan_chains_per_clock {clk 16 ring_clk 1}
 set ::scan_chain_limit 2000
+set ::scan_port_buffer BUFx2_ASAP7_75t_R
 
 proc scan_port_net {name} {
   set block [ord::get_db_block]
@@ -215,11 +216,27 @@ proc scan_chain_length_um {order dbu} {
   expr {double($total) / $dbu}
 }
 
+# A buffer from a net to a new one, placed at a flop for the legalizer to settle
+proc scan_port_buffer {net buffer_name net_name flop} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $buffer_name]
+  set buffered [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [scan_location $flop] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 proc stitch_one_chain {index order} {
   set block [ord::get_db_block]
   set listing [open $::env(RESULTS_DIR)/scan_chain_$index.txt w]
 
-  set previous [scan_port_net "scan_in\[$index\]"]
+  # Both chain ends get a port buffer of their own, since the ports' buffers
+  # were put in before the chains existed.
+  set previous [scan_port_buffer [scan_port_net "scan_in\[$index\]"] "scan_in_buffer_$index" \
+    "scan_in_port_$index" [lindex $order 0]]
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [scan_output_net $flop]
@@ -231,7 +248,7 @@ proc stitch_one_chain {index order} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect [scan_port_buffer $previous "scan_out_buffer_$index" "scan_out_port_$index" [lindex $order end]]
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set readers 0
     set tie ""

@@ -129,12 +129,19 @@ set off_grid {}
 set outside {}
 foreach inst $macros {
   set box [$inst getBBox]
-  lassign [$inst getLocation] x y
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     lappend off_grid "[$inst getName] not fixed"
   }
-  if {$y % 48 != 0} {
-    lappend off_grid "[$inst getName] y [um $y] off the M4 tracks"
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      break
+    }
+  }
+  if {$pin_y eq "" || ($pin_y - 12) % 48 != 0} {
+    lappend off_grid "[$inst getName] pins off the M4 tracks"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
