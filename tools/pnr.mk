@@ -159,10 +159,17 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: FORCE
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_SUMS)
 
-# DEF beside each stage's database, for tools that can't read the router's
+# DEF beside each stage's database, for tools that can't read the router's;
+# the final report writes its own.
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_ROUTER) -exit -no_init -threads $(LAYOUT_CORES) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
+
+LAYOUT_DEFS_floorplan = $(LAYOUT_RESULTS)/2_floorplan.def
+LAYOUT_DEFS_place     = $(LAYOUT_DEFS_floorplan) $(LAYOUT_RESULTS)/3_place.def
+LAYOUT_DEFS_cts       = $(LAYOUT_DEFS_place) $(LAYOUT_RESULTS)/4_cts.def
+LAYOUT_DEFS_grt       = $(LAYOUT_DEFS_cts) $(LAYOUT_RESULTS)/5_1_grt.def
+LAYOUT_DEFS_route     = $(LAYOUT_DEFS_grt) $(LAYOUT_RESULTS)/5_route.def
 
 .PHONY: FORCE layout-floorplan layout-place layout-place-report layout-congestion layout-check layout-cts \
   layout-cts-report layout-grt layout-route layout-finish layout-eco layout-final layout-report \
@@ -171,11 +178,11 @@ FORCE:
 
 layout-floorplan: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) floorplan
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/2_floorplan.def
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_DEFS_floorplan)
 
 layout-place: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) place
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_RESULTS)/3_place.def
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_DEFS_place)
 
 layout-place-report: layout-place
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
@@ -194,7 +201,7 @@ layout-check: layout-place
 
 layout-cts: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) cts
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/4_cts.def
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_DEFS_cts)
 
 # One corner a session, so that each corner's latencies stand alone
 layout-cts-report: layout-cts
@@ -202,40 +209,52 @@ layout-cts-report: layout-cts
 	$(LAYOUT_FLOW) run CORNERS=fast RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report_cts_fast
 
 # Detailed routing starts only from a global route with no overflow. The
-# router goes on past an overflow that leaves free tracks, so every gcell edge
-# over its capacity is counted in the last congestion report of the stage.
-LAYOUT_CONGESTION = $(LAYOUT_REPORTS)/congestion_post_recover_power.rpt
+# router goes on past an overflow that leaves free tracks and reports it as
+# GRT-9010, and its congestion report files can keep the markers of an earlier
+# route (GRT-1279), so the stage's log is read: the last global_route of the
+# stage, an incremental one after the repairs, must end without GRT-9010.
 layout-grt: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) grt
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/5_1_grt.def
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_DEFS_grt)
 	grep -h 'GRT-0096' -A 12 $(LAYOUT_LOGS)/5_1_grt.log | tail -n 12
-	@test -f $(LAYOUT_CONGESTION) || { echo "layout: no congestion report $(LAYOUT_CONGESTION)"; exit 1; }
-	@edges=$$(grep -c 'violation type' $(LAYOUT_CONGESTION) || true); \
-	  echo "layout: $$edges gcell edges over capacity after global route"; test "$$edges" = 0
+	@awk '/^global_route /{ routes++; over = "" } /GRT-9010/{ over = $$0 } \
+	  END { if (!routes) { print "layout: no global route in the log"; exit 1 } \
+	        if (over != "") { print "layout: the last global route overflows: " over; exit 1 } \
+	        print "layout: the last of " routes " global routes ends without overflow" }' $(LAYOUT_LOGS)/5_1_grt.log
 
 layout-route: layout-grt
 	$(LAYOUT_FLOW) route
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_RESULTS)/5_1_grt.def $(LAYOUT_RESULTS)/5_route.def
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_DEFS_route)
 
 # Final report, extraction and GDS of the routed design
 layout-finish: layout-route
 	$(LAYOUT_FLOW) finish
 
 # ECO: the routed and finished design is repaired in a variant of its own,
-# whose final report and GDS the flow then makes as for any other.
+# whose final report and GDS the flow then makes as for any other. The flow
+# times the functional mode alone, and there the scan ports have no hold
+# check, so a first pass repairs hold under the shift mode's constraints. The
+# functional pass comes last: the shift pass also pads ends that meet hold
+# narrowly, bank addresses among them, and so took a bank's address 0.2 ps
+# past setup in the functional mode.
 LAYOUT_ECO_FLOW = $(MAKE) $(LAYOUT_FLOW_ARGS) FLOW_VARIANT=eco
 LAYOUT_ECO_SCRIPT = $(LAYOUT_ROOT)/flow/eco.tcl
+LAYOUT_SHIFT_SDC ?= $(LAYOUT_ROOT)/constraints/rp_tile_shift.sdc
 
 $(LAYOUT_ECO)/.eco.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LAYOUT_ECO_SCRIPT) $(LAYOUT_RESULTS)/6_final.odb > $@.new
+	@sha256sum $(LAYOUT_MK) $(LAYOUT_ECO_SCRIPT) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RESULTS)/6_final.odb > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(LAYOUT_ECO)/6_1_fill.odb; fi
 
 $(LAYOUT_ECO)/6_1_fill.odb: $(LAYOUT_ECO)/.eco.sum
 	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ECO)/6_eco_input.odb
 	for sdc in 6_eco_input 6_1_fill 6_final; do cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_ECO)/$$sdc.sdc; done
+	cp $(LAYOUT_SHIFT_SDC) $(LAYOUT_ECO)/6_eco_shift.sdc
 	rm -f $@
-	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	ECO_MODE=shift ECO_INPUT=6_eco_input.odb ECO_SDC=6_eco_shift.sdc ECO_OUTPUT=6_eco_shift.odb \
+	  $(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_shift
+	ECO_MODE=func ECO_INPUT=6_eco_shift.odb ECO_SDC=6_eco_input.sdc ECO_OUTPUT=6_1_fill.odb \
+	  $(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_func
 	test -s $@
 
 $(LAYOUT_ECO)/6_final.def: $(LAYOUT_ECO)/6_1_fill.odb
@@ -268,6 +287,6 @@ layout-clock-report:
 	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl
 
 layout-picture:
-	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_PICTURE_PIXELS=400 \
 	  LAYOUT_DEF=$(LAYOUT_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(LAYOUT_WORK)/pictures/routed \
 	  openroad -exit -no_init -threads $(LAYOUT_CORES) $(LAYOUT_ROOT)/flow/pictures.tcl
