@@ -1,0 +1,45 @@
+# rp_tile: RTL, testbench, layout and sign-off
+#
+#   make test       what CI runs on every landing
+#   make signoff    every level from a clean checkout to GDS, then the sign-off command
+#   make model      the protocol models (outside CI)
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+LANES ?= 4
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG = signoff/rp_tile.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: test function early routed-check model signoff platform
+
+# CI
+test:
+	scripts/run_ci.sh
+
+# Bench, lock and design on the RTL (mutants once the bench passes)
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CORES   ?= 8
+
+# Constraints and taps on the placed layout
+early: layout-place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
+
+# Routed slack, router DRC and antennas, against the pending list
+routed-check: layout-final layout-report
+	python3 scripts/check_routed.py $(LAYOUT_WORK)/reports/asap7/rp_tile/eco/6_route_summary.rpt signoff/pending
+
+platform: $(SYNTH_PLATFORM)/config.mk
+
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model/murphi
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# CI steps in order; every step runs, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   ok ($((SECONDS - start)) s)"
+        grep -h "^figures:\|^SIGNOFF\|^pass \|^open " "$log_dir/$name.log" | sed 's/^/   | /'
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# RTL and testbench
+step model        python3 model/rp_model.py selftest
+step function     make function
+step bench-4state make sim-bench-4state
+step reset-x      make sim-reset-x
+
+# Synthesis
+step synthesis    make synth
+step equivalence  make equivalence
+
+# Layout at full size
+step placement    make layout-place
+step early        make early
+step floorplan    make layout-check
+step routing      make routed-check
+step clock-tree   make layout-clock-report
+step scan-shift   make sim-scan-shift
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
