@@ -22,7 +22,7 @@ test:
 	scripts/run_ci.sh
 
 # Bench, lock and design on the RTL (mutants once the bench passes)
-function:
+function: platform
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES   ?= 8
@@ -31,9 +31,10 @@ SIGNOFF_CORES   ?= 8
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-# Routed slack, router DRC and antennas, against the pending list
+# Routed slack, router DRC and antennas against the pending list, and the SLVT share
 routed-check: layout-final layout-report
 	python3 scripts/check_routed.py $(LAYOUT_WORK)/reports/asap7/rp_tile/eco/6_route_summary.rpt signoff/pending
+	python3 scripts/slvt_share.py $(LAYOUT_WORK)/rp_tile_final.v
 
 platform: $(SYNTH_PLATFORM)/config.mk
 
