@@ -22,7 +22,7 @@ SRAM macros' typical-only views (derated 10%), so they are estimates.
 | Target | Limit | Result |
 | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup WNS +3.5 ps, TNS 0 |
-| Hold, at the fast corner | 8 ps uncertainty | hold WNS at FF +9.5 ps, both modes |
+| Hold, at the fast corner | 8 ps uncertainty | hold WNS at FF +9.5 ps (functional constraints with scan_en left free, so shift paths count too) |
 | Register ring clock | 100 MHz, asynchronous | met (crossings bounded, early sign-off run passes) |
 | Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; early sign-off run passes `sdc` and `constrained` |
 | Clock insertion delay | at most 380 ps | clk 304 ps at SS, ring_clk 167 ps |
