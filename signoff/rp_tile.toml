@@ -46,3 +46,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low"
+
+# Only bit 16i of each row's keep field is read
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "the interface requires the 16 keep bits of a row to be equal, and the tile reads bit 16i alone"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.clear_ack", "u_config.clear_request", "u_config.control_enable", "u_config.core_reset_q", "u_config.snapshot_ack", "u_config.snapshot_request", "u_config.split_ack", "u_config.split_request", "u_in_stage.quiesce_ack_q"]
+reason = "single-bit levels of CONTROL.enable, the quiesce acknowledge, the core_reset flag and the four-phase handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_q"]
+reason = "the ring reset pin, asynchronous, into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+reason = "the core reset pin, asynchronous, into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_counters.snapshot_batches", "u_config.u_counters.snapshot_fills_out", "u_config.u_counters.snapshot_rows_in", "u_config.u_counters.snapshot_rows_out", "u_config.u_counters.snapshot_stall_cycles"]
+to = ["u_config.u_node.output_flit"]
+reason = "counter snapshot held by the core until the next snapshot request; the ring reads it only once the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.staging_index", "u_config.staging_data"]
+to = ["u_config.split_index_q", "u_config.split_data_q"]
+reason = "flop-splitter staging register held by the ring while its request is high; the core loads it behind a clock gate enabled from the synchronized request"

@@ -27,7 +27,7 @@ SRAM macros' typical-only views (derated 10%), so they are estimates.
 | Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; early sign-off run passes `sdc` and `constrained` |
 | Clock insertion delay | at most 380 ps | clk 304 ps at SS, ring_clk 167 ps |
 | Clock skew | within 60 ps | clk 36.8 ps at SS, 34.1 at TT, 33.6 at FF; ring_clk 12.7 ps |
-| SLVT share | at most 28% of cells | 2.6% after synthesis, 8.0% on the routed layout (run F7) |
+| SLVT share | at most 28% of cells | 2.6% after synthesis, 8.1% on the routed layout |
 | Scan | chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
 | Outline | 1.5 by 1, 63% start | 317.5 x 211.7 um, 62.7% at placement |
 | Layers | M1 to M7 only | platform without M8, M9, V7, V8; router DRC 0 |
