@@ -32,7 +32,7 @@ SRAM macros' typical-only views (derated 10%), so they are estimates.
 | Outline | 1.5 by 1, 63% start | 317.5 x 211.7 um, 62.7% at placement |
 | Layers | M1 to M7 only | platform without M8, M9, V7, V8; router DRC 0 |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | M6 14.2%, M7 11.9% |
-| Static IR drop | within 3% a rail | not run yet |
+| Static IR drop | within 3% a rail | VDD 0.92%, VSS 0.91% (first whole sign-off run, fed over the M7 pin straps; an estimate, since macro power is as the limits state it) |
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
@@ -40,10 +40,12 @@ SRAM macros' typical-only views (derated 10%), so they are estimates.
 
 ## What is closed and what is open
 
-Not signed off. The sign-off command has not yet run whole on this layout, so
-IR drop, power, DRC, LVS, gate-level simulation, crossings and the equivalence
-of the final netlist are unjudged; `signoff/pending` lists nothing yet because
-no whole run has said what fails.
+Not signed off. The first whole run of the sign-off command on this layout
+(`runs/signoff_first.rst`) passed slack in both modes at SS, TT and FF, IR drop,
+power, routing, LVS, equivalence and the RTL comparison, and failed structure
+and crossings, which the configuration now answers and `signoff/pending` lists
+until a whole run passes them. Its DRC, clock, constraint, gate-level and
+mutant checks had not reported when this README was written.
 
 Closed so far, each on the run named above:
 
@@ -60,8 +62,10 @@ Closed so far, each on the run named above:
 
 Open:
 
-* The whole sign-off run, and the IR-drop target with it.
-* Equivalence of the routed netlist (the CI proof covers the synthesized one).
+* A complete whole sign-off run (DRC, clocks, gate-level simulation and the
+  rest above), and its record in `runs/signoff.csv`.
+* Equivalence of the routed netlist in CI. CI proves only the synthesized
+  netlist; the sign-off run's equiv and rtl checks passed on the routed one.
 * The plan's clock budget (macros about 25 ps ahead of the flops) is not met,
   though insertion and skew are inside their limits.
 * RTL freeze is not declared; the outline above is the current one.
