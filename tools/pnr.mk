@@ -142,7 +142,7 @@ LAYOUT_SUMS = $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_RESULTS)/.$(stage).sum)
 
 # Synthesis runs outside the flow. Its netlist and constraints are copied in
 # as the flow's own when their content differs; a new copy drops 1_synth.
-$(LAYOUT_RESULTS)/1_2_yosys.v: FORCE
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@if ! cmp -s $(LAYOUT_NETLIST) $@; then \
 	  cp $(LAYOUT_NETLIST) $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc && \
