@@ -212,10 +212,18 @@ SS and hold at FF in ps, after the ECO where there is one.
 Not checked
 -----------
 
-Sign-off's slack, electrical and clock checks ran on F2 and F6. On F2 slack
-and clocks passed (setup slack 15.9 ps, hold 7.2 ps) and electrical failed on
-the 13 unbuffered scan outputs. On F6 electrical failed on the 17 scan inputs
-and slack on the shift mode's hold, as above. F7's run is reported separately.
+Sign-off's slack, electrical and clock checks ran on F2, F6 and F7. On F2
+slack and clocks passed (setup slack 15.9 ps, hold 7.2 ps) and electrical
+failed on the 13 unbuffered scan outputs. On F6 clocks passed, electrical
+failed on the 17 scan inputs and slack on the shift mode's hold, as above. On
+F7 electrical (13 of 13 items), slack (36 of 36) and clocks (16 of 16) all
+passed, with 10.2 ps of setup slack and 7.6 ps of hold slack as sign-off reads
+them::
+
+  PASS  electrical   13 of 13 items passed, 442 s
+  PASS  slack        36 of 36 items passed, 445 s
+  PASS  clocks       16 of 16 items passed, 2417 s
+  figures: period_ns=0.6896 setup_slack_ns=0.010208 hold_slack_ns=0.007586
 
 Not run: sign-off's routing, antenna, DRC and LVS checks, the power and IR
 analyses, the equivalence of the final netlist (which now holds 1,540 copied
