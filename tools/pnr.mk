@@ -290,3 +290,64 @@ layout-picture:
 	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_PICTURE_PIXELS=400 \
 	  LAYOUT_DEF=$(LAYOUT_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(LAYOUT_WORK)/pictures/routed \
 	  openroad -exit -no_init -threads $(LAYOUT_CORES) $(LAYOUT_ROOT)/flow/pictures.tcl
+
+# Hand-off views: the abstract, Liberty at SS, TT and FF, and copies of the
+# GDS, netlist, SPEF and constraints. LAYOUT_VIEWS_DB is the folder of a routed
+# database (6_final.odb, .spef, .v, .gds and .def); by default the ECO's, made
+# first by layout-final, while any other folder is taken as it stands.
+LAYOUT_VIEWS_DB     ?= $(LAYOUT_ECO)
+LAYOUT_VIEWS        ?= $(LAYOUT_WORK)/views
+LAYOUT_VIEWS_LOGS   ?= $(LAYOUT_WORK)/logs/asap7/rp_tile/views
+LAYOUT_VIEWS_SCRIPT  = $(LAYOUT_ROOT)/flow/views.tcl
+LAYOUT_VIEWS_CORES   = 4
+LAYOUT_VIEWS_FILES   = $(addprefix $(LAYOUT_VIEWS)/rp_tile,.lef _SS.lib _TT.lib _FF.lib .gds .v .spef .sdc)
+
+# Each corner's cell libraries as the platform names them
+LAYOUT_VIEWS_LIBS_SS = WC_NLDM_LIB_FILES
+LAYOUT_VIEWS_LIBS_TT = TC_NLDM_LIB_FILES
+LAYOUT_VIEWS_LIBS_FF = BC_NLDM_LIB_FILES
+
+# The timing model counts the clock port's driving cell into every arc, so the
+# views are written from the functional constraints without set_driving_cell.
+$(LAYOUT_VIEWS)/rp_tile.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+# One router session a corner, with that corner's libraries alone: with the slow
+# corner loaded too, the fast view took the slow corner's minimum clock period.
+# The abstract is written in the SS session.
+LAYOUT_VIEWS_INPUTS = $(LAYOUT_VIEWS_DB)/6_final.odb $(LAYOUT_VIEWS_DB)/6_final.spef \
+  $(LAYOUT_VIEWS)/rp_tile.sdc $(LAYOUT_VIEWS_SCRIPT)
+
+define layout_views_session
+	@mkdir -p $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_LOGS)
+	libs="$$($(MAKE) $(LAYOUT_FLOW_ARGS) print-$(LAYOUT_VIEWS_LIBS_$(1)) print-ADDITIONAL_LIBS | \
+	  sed -n -E 's/^($(LAYOUT_VIEWS_LIBS_$(1))|ADDITIONAL_LIBS): //p')" && test -n "$$libs" && \
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$libs" VIEWS_DB=$(LAYOUT_VIEWS_DB)/6_final.odb \
+	  VIEWS_SPEF=$(LAYOUT_VIEWS_DB)/6_final.spef VIEWS_SDC=$(LAYOUT_VIEWS)/rp_tile.sdc \
+	  VIEWS_LIB=$(LAYOUT_VIEWS)/rp_tile_$(1).lib.new VIEWS_LEF=$(2) \
+	  $(LAYOUT_ROUTER) -exit -no_init -threads $(LAYOUT_VIEWS_CORES) \
+	  -log $(LAYOUT_VIEWS_LOGS)/rp_tile_$(1).log $(LAYOUT_VIEWS_SCRIPT)
+	mv $(LAYOUT_VIEWS)/rp_tile_$(1).lib.new $(LAYOUT_VIEWS)/rp_tile_$(1).lib
+endef
+
+$(LAYOUT_VIEWS)/rp_tile_SS.lib $(LAYOUT_VIEWS)/rp_tile.lef &: $(LAYOUT_VIEWS_INPUTS)
+	$(call layout_views_session,SS,$(LAYOUT_VIEWS)/rp_tile.lef.new)
+	mv $(LAYOUT_VIEWS)/rp_tile.lef.new $(LAYOUT_VIEWS)/rp_tile.lef
+
+$(LAYOUT_VIEWS)/rp_tile_TT.lib: $(LAYOUT_VIEWS_INPUTS)
+	$(call layout_views_session,TT,)
+
+$(LAYOUT_VIEWS)/rp_tile_FF.lib: $(LAYOUT_VIEWS_INPUTS)
+	$(call layout_views_session,FF,)
+
+$(addprefix $(LAYOUT_VIEWS)/rp_tile.,gds v spef): $(LAYOUT_VIEWS)/rp_tile.%: $(LAYOUT_VIEWS_DB)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: layout-views
+layout-views: $(if $(filter $(LAYOUT_ECO),$(LAYOUT_VIEWS_DB)),layout-final)
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_VIEWS_FILES)
+	python3 $(LAYOUT_ROOT)/scripts/check_views.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_DB)/6_final.def

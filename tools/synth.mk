@@ -3,6 +3,7 @@
 #   make -f tools/synth.mk synth            netlist for the layout, LANES as chosen
 #   make -f tools/synth.mk synth-lanes      one netlist for each LANES in SYNTH_LANES
 #   make -f tools/synth.mk equivalence      netlist against the RTL (also as eqcheck)
+#   make -f tools/synth.mk equivalence-layout   the layout's last netlist against the synthesized one
 
 SYNTH_MK       := $(abspath $(lastword $(MAKEFILE_LIST)))
 SYNTH_ROOT     := $(abspath $(dir $(SYNTH_MK))/..)
@@ -14,7 +15,7 @@ SYNTH_THREADS  ?= 4
 SYNTH_LANES    ?= 2 3 4
 LANES          ?= 4
 
-.PHONY: synth synth-lanes equivalence eqcheck
+.PHONY: synth synth-lanes equivalence eqcheck equivalence-layout
 
 synth: $(SYNTH_WORK)/rp_tile.v
 
@@ -41,6 +42,14 @@ $(SYNTH_WORK)/lanes.txt: FORCE
 	echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
 FORCE:
+
+# The layout's last netlist against the synthesized one, register by register
+LAYOUT_FINAL_NETLIST ?= $(SYNTH_ROOT)/build/layout/rp_tile_final.v
+
+equivalence-layout: $(SYNTH_WORK)/rp_tile.v
+	test -s $(LAYOUT_FINAL_NETLIST)
+	tclsh $(SYNTH_ROOT)/tools/eqcheck_layout.tcl -golden $< -netlist $(LAYOUT_FINAL_NETLIST) \
+	  -platform $(SYNTH_PLATFORM) -work $(SYNTH_WORK)/eqcheck_layout -threads $(SYNTH_THREADS)
 
 # Proves the netlist of the chosen LANES, guided by its stages.
 equivalence: eqcheck
