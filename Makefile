@@ -1,7 +1,8 @@
 # rp_tile: RTL, testbench, layout and sign-off
 #
 #   make test       what CI runs on every landing
-#   make signoff    every level from a clean checkout to GDS, then the sign-off command
+#   make signoff    every level from a clean checkout to GDS, the project's own checks, then the sign-off command
+#   make views      hand-off views of the routed tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
 #   make model      the protocol models (outside CI)
 
 SHELL := /bin/bash
@@ -15,7 +16,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG = signoff/rp_tile.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: test function early routed-check model signoff platform
+.PHONY: test function early routed-check model signoff platform own-checks
 
 # CI
 test:
@@ -42,5 +43,19 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The project's own checks of what the sign-off command doesn't measure, on
+# the routed layout: routed slack and SLVT share, floorplan and scan targets,
+# insertion delay and skew, the scan shift of every chain, the four-state reset
+# check, both equivalence proofs and the views
+own-checks: routed-check layout-check layout-clock-report sim-scan-shift sim-reset-x equivalence \
+  equivalence-layout views
+
+equivalence-layout sim-scan-shift layout-clock-report views: layout-final
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES)
+SIGNOFF_WHOLE_CORES ?= 4
+
+# Hand-off views of the routed tile in build/layout/views
+.PHONY: views
+views: layout-views

@@ -6,10 +6,10 @@ rp_tile is a hard block for the sort offload chip, placed eight times, once
 behind each pair of memory channels. Rows come in on its west edge from the
 memory fabric and leave, sorted into buckets, on its east edge. It is built for
 the chip's seven-layer stack and uses every layer from M1 to M7, so the chip
-routes around the tile and never over it. The outline is planned near 300 x
-200 um and is fixed at RTL freeze from the first synthesis. No synthesis,
-placement or timing run has been made yet, so every figure below is a target
-or an estimate until the hand-off views say otherwise.
+routes around the tile and never over it. The outline is 317.52 x 211.68 um,
+fixed at RTL freeze. Measured figures below come from the routed layout of run
+CI1 in the run records. Timing figures rest on the SRAMs' typical-only views,
+so they are estimates.
 
 The behaviour at the ports and registers is specified in the *rp_tile
 interface* document, and the design in the *rp_tile specification*.
@@ -60,8 +60,9 @@ retiming, so the tile promises a fixed window for its clock. From the ``clk``
 pin, the insertion delay to every flop and macro is at most 380 ps, and the
 skew between any two of them is within 60 ps. The same holds for ``ring_clk``.
 The chip's clock tree delivers ``clk`` to this pin balanced with the clock
-pins of the neighbours. These are targets, and the timing views will carry the
-measured values.
+pins of the neighbours. On the routed tile ``clk`` reaches its flops and macros
+in at most 304 ps at the slow corner with 36.8 ps of skew, and ``ring_clk`` in
+167 ps with 12.7 ps. The Liberty views carry the insertion delay of each corner.
 
 
 Port budgets
@@ -141,7 +142,8 @@ their drops add. The tile takes 1% (7 mV) from its M7 pins to any cell or
 macro inside, and the chip's grid must deliver the supply to the tile's M7
 pins within the other 2%. Our estimate of the tile's own drop is under 3 mV,
 at about 55 mW (30 mW of it in the 16 banks at 1.5 mW and the 12 register
-files at 0.5 mW). Sign-off will measure both the drop and the power.
+files at 0.5 mW). The first whole sign-off run measured 0.92% on ``VDD`` and
+0.91% on ``VSS`` from the M7 pins, inside the tile's share.
 
 
 Layers
@@ -150,8 +152,8 @@ Layers
 The stack has M1 to M7 only. The tile has no shape or via above M7, and its
 LEF must be read with the seven-layer technology LEF that the project's
 technology script derives from the ASAP7 kit. Inside the tile the power grid
-takes about 8% of the M6 and M7 tracks over the cell rows, within the limit of
-30%. Since the tile uses M7 for signals and straps, the chip routes no wire
+takes 14.2% of the M6 tracks and 11.9% of the M7 tracks over the cell rows,
+within the limit of 30%. Since the tile uses M7 for signals and straps, the chip routes no wire
 across it.
 
 
@@ -234,4 +236,23 @@ The Makefile builds every view from the routed tile.
      - Constraints of the functional and scan shift modes, with the port
        budgets above
 
-None of these views has been built yet.
+``make views`` writes them to ``build/layout/views`` and checks that each
+Liberty view has the tile's ports, that its clock-to-output and clock arcs grow
+from the fast to the slow corner, and that the LEF has the die's size and no
+layer above M7. Each corner's Liberty view is written in a session that has
+only that corner's libraries loaded, because with the slow corner loaded as
+well the fast view took the slow corner's minimum clock period.
+
+Three things to know when using the Liberty views:
+
+* They are written from the functional constraints without the
+  ``set_driving_cell`` lines, so the arcs hold no driver of the chip's. They do
+  hold the constraints' derates (5% on cells and wires, 10% on the SRAMs), so
+  the chip should not derate the tile's cell again.
+* The model leaves out exceptions that end on a pin (``-to``) or pass through
+  one (``-through``). Those are the bounds on the synchronizers and on
+  ``scan_out``, whose arcs are therefore tighter in the view than in the
+  constraints.
+* The SDC view uses the sign-off command's helper script for the mean clock
+  arrival at the registers (``at_mean_arrival``), so it is read where that
+  command is installed.

@@ -41,8 +41,10 @@ step placement    make layout-place
 step early        make early
 step floorplan    make layout-check
 step routing      make routed-check
+step layout-equivalence make equivalence-layout
 step clock-tree   make layout-clock-report
 step scan-shift   make sim-scan-shift
+step views        make views
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
