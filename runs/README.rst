@@ -36,10 +36,86 @@ back from every strap, and CI1 routes clean. The README's figures come from CI1.
 Mutants
 -------
 
-The sign-off mutant check passes its bars. At the default draw one control mutant
-survives: ``rtl/rp_flush_reader.v`` line 435 inverts ``head_frees`` for window entry
-7, which only announces frees of a partial fill's beats when no row waits for them,
-so no port shows it. A second draw (``--seed 2``) left five survivors in the output
-stage's reset marker path, the ring-clock write of a regfile, the round-robin order of
-bank 9 and a stalled level-6 re-read. They were read, not proved equivalent, and no
-test yet catches them; each is a known weakness of the testbench.
+The sign-off mutant check (``signoff run signoff/rp_tile.toml --only mutants``)
+was run on the current RTL and bench at the default draw and with ``--seed 2``,
+and once with ``--seed 3`` to see whether the pattern holds. Every survivor was
+read against the interface and specification documents, and each was also run
+through the ``random`` run of the bench (not one of the sign-off runs) with seeds
+1 to 6 (1 to 4 for the third draw), which passed every time.
+
+=======  ============  ============  ==========  ================  ===============
+Draw     All caught    Control       Proved      Survivors before  Survivors after
+=======  ============  ============  ==========  ================  ===============
+default  30 of 30      19 of 20      0           1                 1
+seed 2   27 of 30      18 of 20      3           5                 5
+seed 3   27 of 30      18 of 20      1           5                 5
+=======  ============  ============  ==========  ================  ===============
+
+Proved counts the mutants that the check itself proved to change no output and
+replaced. No survivor can be caught by a correct test at the ports. Each one either
+changes no state that a legal input sequence reaches, or changes only what the
+interface leaves free:
+
+* ``rp_flush_reader.v`` line 435 (default draw) makes a beat that leaves from
+  window entry 7 always announce its slots, and line 424 (seed 3) makes the head
+  beat announce whenever entry 2 holds a full-fill beat. Full-fill beats announce
+  anyway. The extra announcements come only from partial fills and the empty end
+  beat, which leave after the end-of-batch walk, when every row of the batch is
+  in its bank and none waits. The count tables are cleared two cycles after the
+  end beat, so no row ever reads the count that such an announcement sets.
+* ``rp_out_stage.v`` line 42 (seed 2) pops the window's head beat even while the
+  reset marker is pending. The marker is pending only from the first cycle of a
+  core reset to the first cycle after it, and the window's valid bits are reset
+  over the same cycles, so no head beat is complete then.
+* ``rp_out_stage.v`` line 70 (seed 2) takes the marker's ``tlast`` from the head
+  beat's last flag instead of 1. During a reset of at least four cycles the empty
+  window's entry 0 loads that flag from an empty one-beat candidate, so it reads
+  1 and the marker still leaves with ``tlast`` set. Otherwise only
+  ``m_axis_tlast`` changes while ``tvalid`` is low, which the interface leaves
+  undefined. With ``rst_n`` held low for one cycle at power-up, below the
+  interface's minimum of four, a scratch copy of the bench did catch it.
+* ``rp_out_stage.v`` line 63 (seed 3) keeps the output register's clock gate
+  open, so ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` change while ``tvalid``
+  is low. The interface gives them no meaning then, and a beat under
+  back-pressure still holds.
+* ``rp_regfile_64x64.v`` line 15 (seed 2) writes lane 0's level-6 register file
+  on the falling edge of ``ring_clk``. Its write enable, address and data come
+  from ring flops and hold for the whole cycle, so the same word takes the same
+  value half a ring cycle earlier. A splitter write is accepted only while
+  ``armed`` is 1, when no batch is open and no row reads a register file, so the
+  ports cannot show where in that cycle the write lands. The ``ring_config`` run
+  already reads every splitter of every lane back through the buckets.
+* ``rp_lane.v`` line 139 (seed 2) reads lane 2's level-6 register file during a
+  stall only when the address stage holds a row. The address still comes from
+  the data stage, and when the file is not read it keeps the word it read as the
+  held row entered the data stage, which is that row's own splitter, since
+  splitters cannot change while a row is in the lane. We put the fault that DR-3
+  describes (the address taken from the address stage during a stall) into a
+  scratch copy of the RTL, for each lane at levels 5, 6 and 7, and the ``stalls``
+  run caught all twelve.
+* ``rp_bank_arbiter.v`` line 77 (seed 2) lets bank 9 treat lane 2 as at or after
+  the round-robin pointer when the pointer is at 3, so lane 2 can win twice ahead
+  of lane 3. The interface says that the order in which lanes get a bank is not
+  seen at the ports, only in throughput, and it states no bound that this
+  crosses. The workload run gave 0.8205 with the mutant and 0.8203 without.
+* ``rp_slot_assign.v`` line 446 (seed 3) queues every partial fill but the
+  batch's last with the other fill parity. A partial fill's parity is used only
+  by the in-flight compare, and the walk that queues partial fills starts only
+  when no row is in flight.
+* ``rp_bucket_engine.v`` line 112 (seed 3) lets the walk start while lane 0's
+  queue still holds rows. Every partial fill still waits for the in-flight
+  compare, so only the timing of the flush changes, which is free.
+* ``rp_lane_queue.v`` line 154 (seed 3) keeps the data of lane 3's queue entry 0
+  through a core reset. The entry's valid bit is reset, and nothing reads the
+  data of an invalid entry.
+
+These were read and run, not proved. The check's own proof ran out of time on
+each of them except the register-file clock, where it reported a difference,
+which is the half-cycle shift of the write.
+
+One bench change came out of this. The ``core_reset`` run now holds ``rst_n`` low
+for four cycles in its first mid-traffic reset, the shortest reset the interface
+allows, because the marker's fields after a reset rest on the reset lasting that
+long. A scratch copy of the output stage that raises the marker only after five
+reset cycles fails the run, and passed it before. The twelve runs take 6.3 s
+together in Verilator, and all pass in the four-state simulator.

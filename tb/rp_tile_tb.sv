@@ -2359,7 +2359,8 @@ module rp_tile_tb;
     wait_idle(16, 400);
     check_counters();
 
-    // Mid-traffic with the output running, and during the flush
+    // Mid-traffic with the output running, and during the flush. The first
+    // round holds rst_n low for four cycles, the shortest reset allowed.
     reset_cancels_offer = 1'b1;
     for (int round = 0; round < 2; round++) begin
       out_mode    = OUT_RANDOM;
@@ -2372,7 +2373,7 @@ module rp_tile_tb;
         wait_input_drained(4000);
         wait_core(4);
       end
-      core_reset(5);
+      core_reset(4 + round);
       wait_core(40);
       out_mode = OUT_ALWAYS;
       wait_idle(16, 400);
