@@ -529,7 +529,9 @@ Outline
 
 The core is a rectangle 1.5 wide by 1 high at 63% starting utilization, where
 utilization counts the macros and the synthesized cells together over the core
-area.
+area. The outline was fixed at RTL freeze from the synthesis of the frozen RTL
+(``LANES`` = 4, 82,195 cells), and the floorplan script now places exactly this
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -543,16 +545,37 @@ area.
      - 1,873
    * - 4 register files ``fakeregfile_128x64``, 8.36 x 33.6 um each
      - 1,124
-   * - Cells after synthesis (estimate above)
-     - 13,050
+   * - Cells after synthesis of the frozen RTL
+     - 13,854
    * - Total
-     - 38,519
+     - 39,322
    * - Core at 63%
-     - 61,140
+     - 62,416
 
-A core of 1.5 by 1 with that area is about 303 x 202 um, so the core is near
-300 x 200 um. The outline is fixed at RTL freeze from the first synthesis,
-which has not been run yet. Repair will then raise the density to about 66%.
+The core height is a whole number of 0.27 um rows and its width a whole number
+of 0.054 um sites. The die adds a margin of 16 rows (4.32 um) on every side,
+which puts the core's corner on both the row grid and the M4 track grid, and
+the die is exactly 1.5 to 1. The smallest such core that holds 62,416 um\ :sup:`2`
+is the outline below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 317.520 x 211.680 um, from (0, 0)
+   * - Core
+     - 308.880 x 203.040 um, from (4.320, 4.320) to (313.200, 207.360)
+   * - Core rows
+     - 752 rows of 5,720 sites
+   * - Utilization at the start of placement
+     - 62.7%
+
+Scan flops, the clock tree, buffering and hold repair then raise the cell area,
+so the routed layout is denser than this (runs/README.rst gives the figures of
+each run).
 
 Regions
 -------
@@ -625,7 +648,7 @@ The west's free area is its 99 x 202 um less the register files and about
 1,500 um\ :sup:`2` of halos around them. The west is the tight region. We do
 not block the channels, so global placement may spread the logic next to the
 bank field into the west end of the horizontal channel. The first placed run's
-density map decides whether the outline needs more width at RTL freeze.
+density map decided that the outline needed no more width at RTL freeze.
 
 Tracks over the bank field
 --------------------------
@@ -697,68 +720,67 @@ flop and the wire to the pin.
 Clock tree
 ==========
 
-``clk`` enters at the north edge and reaches about 23,900 flops, the 16 bank
-``clk`` pins and the 12 register file ``rclk`` pins. ``ring_clk`` reaches about
-1,300 flops and the 12 ``wclk`` pins. Both trees must reach every flop and
+``clk`` enters at the north edge and reaches 28,259 flops (scan flops of the
+routed tile), the 16 bank ``clk`` pins and the 12 register file ``rclk`` pins.
+``ring_clk`` reaches 281 flops and the 12 ``wclk`` pins. Both trees must reach every flop and
 macro within 380 ps of insertion delay, with skew within 60 ps, because the
 neighbouring tiles exchange data with this tile without retiming.
 
-We build a buffered trunk from the north pin, on M7 and M6, to the centre of
-each region, and let the stock tree builder balance the clusters below it, so
-that gated branches stay balanced. Macro clock pins hang on the register tree
-and get no tree of their own. The insertion delay budget at the slow corner is
-the following. The stage delays are taken from the library's tables for a
-``BUFx12f`` driving about 100 um of M7 (about 15 fF) and an ``ICGx2`` driving
-about 12 fF.
+The plan was a buffered trunk from the north pin to each region with the stock
+tree builder below it, and the macros clocked about 25 ps ahead of the flops so
+that their 50 ps hold window (55 ps with the 10% derate of their typical-only
+view, 63 ps with the uncertainty) costs fewer hold buffers. The routing record
+gives the trials that changed this. Feeding the macros from their own buffers
+moved them by whole tree levels (about 40 ps at SS), and asking the tree builder
+for the macros 25 ps early pushed the flops to 367 to 384 ps, past the limit.
+The tree is therefore built as follows:
+
+* The tree builder builds both trees from the pins, with the macros' clock pins
+  on the register tree, so it balances them with the flops.
+* Leaf clusters hold at most 24 sinks within 40 um, the buffers are
+  ``BUFx12``, ``BUFx8`` and ``BUFx4`` in SLVT, and the skew target is 30 ps.
+* The builder prices clock wires on M5, whose resistance is about a third of
+  the platform's default estimate, and the router keeps clock nets on M4 to
+  M7.
+* Clock gates are copied so that each copy drives fewer registers and gets the
+  clock later. The output stage's gate takes ``m_axis_tready``, which is due
+  345 ps after the registers' clock, and that path missed with one gate.
+* After the tree the constraints are read again with the tree built, so that
+  port budgets count from the registers' mean arrival, and setup and hold are
+  repaired. Hold buffers on the macro inputs come from that repair.
+
+The routed tile's figures, from the project's clock report on extracted wires,
+are in this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 22 26 26 26
 
-   * - Stage
-     - Delay (ps)
-   * - Pin and root buffer
-     - 30
-   * - Trunk, about 300 um from the north pin to the farthest region, a buffer
-       every 100 um
-     - 150
-   * - Two levels of buffers below the trunk
-     - 70
-   * - Clock gate
-     - 50
-   * - Leaf net
-     - 15
-   * - Total
-     - 315
-   * - Margin to 380 ps
-     - 65
+   * - Clock, corner
+     - Flops, least to most (ps)
+     - Macros, least to most (ps)
+     - Insertion, skew (ps)
+   * - ``clk``, SS
+     - 267.4 to 304.1
+     - 276.9 to 302.4
+     - 304.1, 36.8
+   * - ``clk``, TT
+     - 206.2 to 240.3
+     - 212.5 to 236.3
+     - 240.3, 34.1
+   * - ``clk``, FF
+     - 171.2 to 204.7
+     - 176.8 to 200.4
+     - 204.7, 33.6
+   * - ``ring_clk``, SS
+     - 154.4 to 159.5
+     - 163.9 to 167.1
+     - 167.1, 12.7
 
-The macros need 50 ps of hold on their inputs in their typical-only timing
-view, which is 55 ps with its 10% derate and 63 ps with the 8 ps of
-uncertainty. We therefore clock the macros a little early. The skew budget is
-this:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Sinks
-     - Arrival
-   * - Flops
-     - Within 15 ps of their mean
-   * - Macro clock pins
-     - 25 ps (within 5 ps) before the flop mean
-   * - Worst pair, latest flop to earliest macro
-     - 45 ps, so 15 ps remain for variation
-
-A macro clocked 25 ps early needs 38 ps from its launching flop at the slow
-corner. At the fast corner the whole tree shrinks, so the macros lead by about
-15 ps and the path needs about 48 ps, against about 28 ps of clock-to-output in
-a scan flop. So each of the about 210 register-to-macro pins that are driven
-straight from a register (addresses, enables and register file data) needs one
-hold buffer. The bank data pins sit behind the write selects and need little.
-Port registers stay within 15 ps of the mean, as the port budgets count from
-the mean arrival.
+The macros arrive 4 to 5 ps after the flops' mean on ``clk`` and 7 to 8 ps
+after it on ``ring_clk``, not ahead of it as planned, and the flops spread over
+37 ps instead of 30. Both limits (380 ps and 60 ps) hold at every corner, and
+hold is met at the fast corner with the macros' derated window.
 
 
 Power grid

@@ -1,4 +1,4 @@
-# Outline of rp_tile from the synthesized netlist's area
+# Outline of rp_tile, fixed at RTL freeze
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,19 +9,35 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set target_utilization 0.63
-set aspect_ratio 1.5
-
-# A margin of 16 rows puts the core's corner on both the row and the 48 nm M4 track
-# grid, so a macro flush with the core's bottom has its pins on tracks. An even row
-# count keeps the die at exactly 1.5 to 1 in whole nanometres. The margin above and
-# below the bank rows carries the wires that turn out of the group channels' ends
-# (bank controls above, read data below); with 8 rows (2.16 um) those ends
-# overflowed in global routing.
+# The frozen RTL's synthesized cells and the 28 macros at 63%, on a 1.5 to 1 die
+# with a margin of 16 rows. The margin puts the core's corner on both the row and
+# the 48 nm M4 track grid, so a macro flush with the core's bottom has its pins on
+# tracks. The margin above and below the bank rows carries the wires that turn out
+# of the group channels' ends (bank controls above, read data below); with 8 rows
+# (2.16 um) those ends overflowed in global routing.
+set rows 752
+set sites 5720
 set margin_rows 16
-set row_step 2
 
-# Cell and macro area
+set margin_y [expr {$margin_rows * $row_height}]
+set margin_x [expr {ceil($margin_y / $site_width - 1e-9) * $site_width}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {1.5 * $die_height}]
+if {$die_width < $core_width + 2 * $margin_x - 1e-6} {
+  error "outline: $sites sites and the margins don't fit a die 1.5 times as wide as it is high"
+}
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Cell and macro area of this netlist
 set cell_area 0.0
 set macro_area 0.0
 set macro_count 0
@@ -35,38 +51,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Core from the area, die exactly 1.5 by 1: from somewhat below the estimate, the
-# fewest rows whose core holds the target
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set margin_y [expr {$margin_rows * $row_height}]
-set margin_x [expr {ceil($margin_y / $site_width - 1e-9) * $site_width}]
-set rows [expr {$row_step * int(0.9 * sqrt($core_target / $aspect_ratio) / $row_height / $row_step)}]
-while 1 {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set die_width [expr {$aspect_ratio * $die_height}]
-  set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-9))}]
-  set core_width [expr {$sites * $site_width}]
-  if {$core_width * $core_height >= $core_target} break
-  incr rows $row_step
-}
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
 
 # Outline log
 set lines [list \
   [format "cell_area_um2        %.1f" $cell_area] \
   [format "macro_area_um2       %.1f" $macro_area] \
   [format "macro_count          %d" $macro_count] \
-  [format "target_utilization   %.3f" $target_utilization] \
   [format "core_rows            %d" $rows] \
   [format "core_sites           %d" $sites] \
   [format "core_um              %.3f x %.3f" $core_width $core_height] \
