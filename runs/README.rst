@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. The records beside this file give the
 cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``LANES``), ``placement_first.rst`` (first floorplans and placements) and
-``routing_first.rst`` (clock tree, routing and the ECO). WNS is setup at SS and
+``routing_first.rst`` (clock tree, routing and the ECO), ``signoff_first.rst`` and
+``signoff_second.rst`` (the whole sign-off runs) and ``own_checks.rst`` (the
+project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
 after it on extracted wires. Overflow is in global-route tracks over the
@@ -25,13 +27,22 @@ F6     M2, M3 keep 15% and 10%                    ECO             +23.5     0   
 F7     scan port buffers, shift pass in the ECO   ECO             +14.9     0          +7.6      0         0      44,044 um2
 CI0    clean checkout, engine gates off ready     ECO             +3.5      0          +9.5      0         2      n/a
 CI1    M5 pin-column blockages kept off straps    ECO             +3.5      0          +9.5      0         0      n/a
+SO1    CI1's layout, first whole sign-off run     sign-off        pass      n/a        pass      n/a       n/a    n/a
+SO2    CI1's layout rebuilt, whole run recorded   sign-off        +1.1      0          +9.4      0         0      18,298 um2
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ============
 
 CI0 and CI1 are the flow as CI runs it, on a clean checkout of the RTL in which the
 output stage and the reader no longer gate clocks on ``m_axis_tready``. CI0 left two
 router markers: a VDD strap on M5 stood 62 nm from the blockage that keeps M5 off a
 bank's pin column, under the 72 nm that wide metal needs. The blockages are now cut
-back from every strap, and CI1 routes clean. The README's figures come from CI1.
+back from every strap, and CI1 routes clean.
+
+SO1 and SO2 are the sign-off command's whole runs on that layout, with its own
+extraction at SS, TT and FF, so their slack differs from the router's. SO1's
+record kept no slack figures, only that slack passed. SO1 failed
+structure and crossings, which the configuration then answered. SO2 passed every
+check that judges the design and failed only on the pending rows left from SO1.
+The README's figures come from SO2.
 
 Mutants
 -------

@@ -8,68 +8,90 @@ banks, and sends each full bucket out as four 512-bit beats with the bucket
 number in `tuser`. Splitters, batch control and counters sit on a 96-bit
 register ring with its own 100 MHz clock. The tile is one flat block on ASAP7
 with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
-0.63 V, 100 C), with about 81,000 synthesized cells and 28 SRAM macros.
+0.63 V, 100 C), with about 82,000 synthesized cells and 28 SRAM macros.
 
-![Routed layout, run F7](runs/layout_routed.png)
+![Routed layout, run SO2](runs/layout_routed.png)
 
 ## Targets and results
 
-Measured on the layout that CI's flow built from commit `9bbd595` on a clean
-checkout (run CI1 in [runs/README.rst](runs/README.rst)): routed, extracted by the
-router, before the sign-off command's whole run. Timing figures rest on the
-SRAM macros' typical-only views (derated 10%), so they are estimates.
+Measured by the sign-off command's second whole run (SO2 in
+[runs/README.rst](runs/README.rst), record in `runs/signoff_second.rst`) on the
+layout that the flow builds from commit `37a2e4e`. The frozen outline of
+commit `784888c` rebuilds the same layout (the same DEF, byte for byte). Timing
+rests on the SRAM macros' typical-only views (derated 10%), so its figures are
+estimates, and so are power and IR drop, whose macro power is what their
+Liberty and the specification's IR assumption give.
 
 | Target | Limit | Result |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup WNS +3.5 ps, TNS 0 |
-| Hold, at the fast corner | 8 ps uncertainty | hold WNS at FF +9.5 ps (functional constraints with scan_en left free, so shift paths count too) |
-| Register ring clock | 100 MHz, asynchronous | met (crossings bounded, early sign-off run passes) |
-| Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; early sign-off run passes `sdc` and `constrained` |
-| Clock insertion delay | at most 380 ps | clk 304 ps at SS, ring_clk 167 ps |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +1.1 ps at SS, +95.7 at TT, +139.0 at FF (sign-off, extracted) |
+| Hold, also at the fast corner | 8 ps uncertainty | hold slack +9.4 ps at FF, +14.9 at TT, +25.2 at SS, in both modes |
+| Register ring clock | 100 MHz, asynchronous | met; every crossing listed and passed (`crossings`) |
+| Scan shift | 100 MHz | setup slack +299 ps at SS, hold as above |
+| Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; `sdc`, `constrained` and `clocks` pass |
+| Clock insertion delay | at most 380 ps | clk 304.1 ps at SS, ring_clk 167.1 ps (project's clock report) |
 | Clock skew | within 60 ps | clk 36.8 ps at SS, 34.1 at TT, 33.6 at FF; ring_clk 12.7 ps |
-| SLVT share | at most 28% of cells | 2.6% after synthesis, 8.1% on the routed layout |
-| Scan | chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
-| Outline | 1.5 by 1, 63% start | 317.5 x 211.7 um, 62.7% at placement |
-| Layers | M1 to M7 only | platform without M8, M9, V7, V8; router DRC 0 |
+| SLVT share | at most 28% of cells | 8.1% of the routed layout's 107,004 cells |
+| Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
+| Clock gating | throughout | 283 gates in the RTL, 1,601 after the tree builder copies them |
+| Outline | 1.5 by 1, 63% start | die 317.52 x 211.68 um, core 308.88 x 203.04 um, 62.7% at the start, fixed at RTL freeze |
+| Layers | M1 to M7 only | nothing above M7; router 0 markers, DRC deck 0 violations |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | M6 14.2%, M7 11.9% |
-| Static IR drop | within 3% a rail | VDD 0.92%, VSS 0.91% (first whole sign-off run, fed over the M7 pin straps; an estimate, since macro power is as the limits state it) |
+| Static IR drop | within 3% a rail | 0.92% (6.5 mV) on the worse rail, fed over the M7 pins |
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
-| Size | about 80,000 cells, 28 macros | 82,195 cells after synthesis at LANES = 4, 28 macros |
+| Size | about 80,000 cells, 28 macros | 82,167 synthesized cells at LANES = 4, 28 macros |
+| Power | none stated | 205.5 mW on the workload at TT, 146.7 mW of it in the macros |
 
 ## What is closed and what is open
 
-Not signed off. The first whole run of the sign-off command on this layout
-(`runs/signoff_first.rst`) passed slack in both modes at SS, TT and FF, IR drop,
-power, routing, LVS, equivalence and the RTL comparison, and failed structure
-and crossings, which the configuration now answers and `signoff/pending` lists
-until a whole run passes them. Its DRC, clock, constraint, gate-level and
-mutant checks had not reported when this README was written.
+RTL freeze is declared at commit `98ef887`, the last change to `rtl/`. Later
+RTL changes need a reason from a report, a review or a failing test, and the
+outline above is fixed with it (`doc/spec.rst`, Outline).
 
-Closed so far, each on the run named above:
+The second whole sign-off run passed every check that judges the design,
+slack in both modes at SS, TT and FF among them, and failed only on the three
+rows that `signoff/pending` still held from the first run, which the command
+asks to remove once nothing under them fails. The rows are removed, and
+`signoff/pending` lists nothing. The design is signed off only when a whole run
+from a clean checkout gives SIGNOFF PASS, and that run has not yet been made on
+this commit.
+
+Closed, each on the runs named above:
 
 * The specification (`doc/`), the reference model and the two Murphi models of
   the bucket protocol, which find no error and catch planted faults.
 * RTL at full size, four lanes, with the self-checking testbench's twelve runs
   passing in both simulators, 100% line and branch coverage, and the mutant
-  bars met (the survivors are listed in `runs/README.rst`).
-* Synthesis proved equal to the RTL; the layout placed, clock-tree built and
-  routed with no overflow, no router violation and positive slack at SS and FF.
-* The project's own checks: floorplan and scan targets, insertion delay and
-  skew at three corners, the scan shift of all 17 chains, the four-state reset
-  check, routed slack, DRC and SLVT share.
-
-Open:
-
-* A complete whole sign-off run (DRC, clocks, gate-level simulation and the
-  rest above), and its record in `runs/signoff.csv`.
-* Equivalence of the routed netlist in CI. CI proves only the synthesized
-  netlist; the sign-off run's equiv and rtl checks passed on the routed one.
-* The plan's clock budget (macros about 25 ps ahead of the flops) is not met,
-  though insertion and skew are inside their limits.
-* RTL freeze is not declared; the outline above is the current one.
+  bars met at three draws.
+* Synthesis proved equal to the RTL, and the routed netlist proved equal to the
+  synthesized one in CI, register by register (`tools/README.rst`).
+* The layout placed, clock-tree built and routed on M1 to M7 with no overflow,
+  no router marker and positive slack at every corner, with its GDS, DEF,
+  netlist, SPEF, LEF and Liberty views at SS, TT and FF (`make views`).
+* The project's own checks, in CI and in `make signoff`: floorplan, pin sides,
+  macros and scan targets, insertion delay and skew at three corners, the scan
+  shift of all 17 chains, the four-state reset check, routed slack, router DRC
+  and antennas, SLVT share and the views. Each was seen to fail on a bad input
+  (`runs/own_checks.rst`).
 * The tile is one flat level, so flat timing across a hierarchy does not apply.
+
+Open, and known weaknesses:
+
+* The plan's clock budget (macros about 25 ps ahead of the flops, flops within
+  15 ps of their mean) is not met. The macros come 4 to 5 ps after the flops'
+  mean and the flops spread over 37 ps, inside the limits of 380 and 60 ps
+  (`doc/spec.rst`, Clock tree, gives the trials).
+* Setup at SS has 1.1 ps of slack in sign-off, and sustained throughput 2%
+  over its goal (0.820 against 0.8).
+* Mutant survivors (one at the default draw, five at each of two others) are
+  read and explained in `runs/README.rst`; no test at the ports can catch them,
+  and none was proved equivalent.
+* The power-up order of the two resets is an integration rule
+  (`doc/integration.rst`, Resets), not enforced by the tile.
+* The sign-off DRC deck ran on 141 of the die's 704 windows, as the command
+  draws them.
 
 ## Building and testing
 
