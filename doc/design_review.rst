@@ -95,7 +95,7 @@ check of the bucket protocol described in the *Bucket engine* document.
      - The acknowledge needs no batch open, a started batch runs to its
        ``tlast``, and the ring accepts a write only on an acknowledge that it
        has seen fall and rise since ``enable`` was last set.
-     - ``ring_config``
+     - ``ring_config``, ``review_cases``
    * - DR-9
      - A reset of one domain in the middle of a flop splitter write or a
        snapshot leaves the other side with a request that nobody sent.
@@ -136,11 +136,13 @@ check of the bucket protocol described in the *Bucket engine* document.
        60 ps skew, and hold on the register-to-macro pins is still near zero
        at the fast corner.
      - serious
-     - A skew budget (macros about 25 ps early, flops within 15 ps of their
-       mean), the stock tree builder below the trunk, and a hold buffer on
-       each register-to-macro pin driven straight from a register.
-     - Insertion delay and skew of the first clock tree at every corner, and
-       hold at the fast corner in sign-off
+     - Planned: macros about 25 ps early and flops within 15 ps of their
+       mean. Built: the tree builder balances the macros with the flops,
+       because asking it for early macros pushed the flops past 380 ps, and
+       repair puts hold buffers on the macro inputs. The macros arrive 4 to
+       5 ps after the flops' mean.
+     - The project's clock report at SS, TT and FF (skew 36.8 ps, insertion
+       304 ps at SS), and hold at FF in sign-off (+9.4 ps)
    * - DR-14
      - The end-of-batch flush sends about 576 beats with the input closed, so
        a batch of 4,096 rows reaches only about 0.57 rows per lane per cycle.
@@ -224,3 +226,15 @@ check of the bucket protocol described in the *Bucket engine* document.
        throughput and bank field track sections follow the RTL and the
        measured figures.
      - Reading of the specification against the *Bucket engine* document
+
+The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have a planted fault in
+the fault list of the sign-off configuration. A fault is a small change to
+the RTL that plants the failing case, applied only to a copy of the project,
+and sign-off checks that the named run fails with it. The runs that catch
+them are ``collisions`` for
+DR-1, ``backpressure`` for DR-2, ``stalls`` for DR-3 (planted at level 6),
+``core_reset`` for DR-6 and SR-3, ``ring_reset`` for DR-7,
+``review_cases`` for DR-8 and ``handshake_resets`` for DR-9. The DR-8 fault,
+an acknowledge that ignores ``batch_open``, passes ``ring_config``, because
+that run's splitter writes inside a batch arrive while the input is still
+open and the ``s_axis_tready`` flop alone holds the acknowledge low.

@@ -82,3 +82,36 @@ scheme = "qualified"
 from = ["u_config.staging_index", "u_config.staging_data"]
 to = ["u_config.split_index_q", "u_config.split_data_q"]
 reason = "flop-splitter staging register held by the ring while its request is high; the core loads it behind a clock gate enabled from the synchronized request"
+
+# Design-review faults planted in a copy
+[[fault]]
+patch = "tests/faults/reader_ignores_rows_in_flight.patch"
+fails = "bench:run/test=collisions"
+
+[[fault]]
+patch = "tests/faults/late_entry_misses_wakeup.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/level6_rereads_address_stage.patch"
+fails = "bench:run/test=stalls"
+
+[[fault]]
+patch = "tests/faults/output_gate_without_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/ring_node_runs_in_reset.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/quiesce_ignores_open_batch.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+patch = "tests/faults/snapshot_handshake_keeps_core_state.patch"
+fails = "bench:run/test=handshake_resets"
+
+[[fault]]
+patch = "tests/faults/core_reset_flag_not_set.patch"
+fails = "bench:run/test=core_reset"
