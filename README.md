@@ -100,19 +100,23 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the reference model's self-test, the sign-off command's lock, design,
-bench and mutant checks on the RTL, the testbench in the four-state simulator,
-synthesis and its equivalence proof, the four-state reset check, the layout
-flow at full size through detailed routing, the early sign-off run on the
-placed layout, the floorplan and scan check, and the checks of the routed
-layout listed in `scripts/run_ci.sh`. Other targets:
+bench, coverage and mutant checks on the RTL, the testbench in the four-state
+simulator, synthesis and its equivalence proof, the four-state reset check, the
+layout flow at full size through detailed routing, the early sign-off run on the
+placed layout, the floorplan and scan check, the equivalence of the routed
+netlist, and the checks of the routed layout and the views listed in
+`scripts/run_ci.sh`. It fails on a router DRC marker, an antenna violation or
+negative slack that `signoff/pending` does not list. Other targets:
 
 | Target | What it does |
 | --- | --- |
-| `make function` | lock, design and bench checks of the sign-off command on the RTL |
+| `make function` | lock, design, bench, coverage and mutant checks of the sign-off command on the RTL |
 | `make synth` | synthesis at SS, netlist in `build/synth/rp_tile.v` |
 | `make layout-place`, `layout-route`, `layout-final` | the layout flow by stage, databases in `build/layout/` |
 | `make early` | the sign-off command's early run on the placed layout |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make views` | the hand-off views in `build/layout/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make own-checks` | the project's own checks of the routed layout (routed slack, SLVT share, floorplan and scan, clock insertion and skew, scan shift, four-state reset, both equivalence proofs, views) |
+| `make signoff` | the layout from a clean checkout, the own checks, then the whole sign-off run |
 | `make model` | the Murphi models of the bucket protocol (outside CI) |
 
 The project needs the machine's `signoff` command (the project's sign-off),
