@@ -5,7 +5,7 @@ Each row is a run that decided something. The records beside this file give the
 cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``LANES``), ``placement_first.rst`` (first floorplans and placements) and
 ``routing_first.rst`` (clock tree, routing and the ECO), ``signoff_first.rst`` and
-``signoff_second.rst`` (the whole sign-off runs) and ``own_checks.rst`` (the
+``signoff_second.rst`` and ``signoff_final.rst`` (the whole sign-off runs) and ``own_checks.rst`` (the
 project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -29,6 +29,8 @@ CI0    clean checkout, engine gates off ready     ECO             +3.5      0   
 CI1    M5 pin-column blockages kept off straps    ECO             +3.5      0          +9.5      0         0      n/a
 SO1    CI1's layout, first whole sign-off run     sign-off        pass      n/a        pass      n/a       n/a    n/a
 SO2    CI1's layout rebuilt, whole run recorded   sign-off        +1.1      0          +9.4      0         0      18,298 um2
+CI2    clean checkout, outline fixed at freeze    ECO             +3.5      0          +9.5      0         0      n/a
+SO3    clean checkout, whole run, faults planted  sign-off        +1.1      0          +9.4      0         0      18,298 um2
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ============
 
 CI0 and CI1 are the flow as CI runs it, on a clean checkout of the RTL in which the
@@ -42,7 +44,12 @@ extraction at SS, TT and FF, so their slack differs from the router's. SO1's
 record kept no slack figures, only that slack passed. SO1 failed
 structure and crossings, which the configuration then answered. SO2 passed every
 check that judges the design and failed only on the pending rows left from SO1.
-The README's figures come from SO2.
+CI2 is CI's flow on a clean checkout of commit aa8232c, with the outline fixed at
+RTL freeze. It rebuilt the routed DEF of SO2, byte for byte. SO3 is the
+sign-off command's whole run from another clean checkout (commit 026ca4b), after
+``make own-checks`` there, with the design-review faults planted
+(``signoff_final.rst``). It gave SIGNOFF PASS on the same DEF as SO2. The
+README's figures come from SO3.
 
 Mutants
 -------

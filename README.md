@@ -10,17 +10,17 @@ register ring with its own 100 MHz clock. The tile is one flat block on ASAP7
 with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
 0.63 V, 100 C), with about 82,000 synthesized cells and 28 SRAM macros.
 
-![Routed layout, run SO2](runs/layout_routed.png)
+![Routed layout, run SO3](runs/layout_routed.png)
 
 ## Targets and results
 
-Measured by the sign-off command's second whole run (SO2 in
-[runs/README.rst](runs/README.rst), record in `runs/signoff_second.rst`) on the
-layout that the flow builds from commit `37a2e4e`. The frozen outline of
-commit `784888c` rebuilds the same layout (the same DEF, byte for byte). Timing
-rests on the SRAM macros' typical-only views (derated 10%), so its figures are
-estimates, and so are power and IR drop, whose macro power is what their
-Liberty and the specification's IR assumption give.
+Signed off: the sign-off command's whole run from a clean checkout of commit
+`026ca4b` gave SIGNOFF PASS (run SO3 in [runs/README.rst](runs/README.rst),
+record in `runs/signoff_final.rst`), after the project's own checks had passed
+in the same checkout. The figures below come from that run and that checkout.
+Timing rests on the SRAM macros' typical-only views (derated 10%), so its
+figures are estimates, and so are power and IR drop, whose macro power is what
+their Liberty and the specification's IR assumption give.
 
 | Target | Limit | Result |
 | --- | --- | --- |
@@ -33,7 +33,7 @@ Liberty and the specification's IR assumption give.
 | Clock skew | within 60 ps | clk 36.8 ps at SS, 34.1 at TT, 33.6 at FF; ring_clk 12.7 ps |
 | SLVT share | at most 28% of cells | 8.1% of the routed layout's 107,004 cells |
 | Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
-| Clock gating | throughout | 283 gates in the RTL, 1,601 after the tree builder copies them |
+| Clock gating | throughout | 306 clock gates after synthesis, 1,480 in the routed netlist once the tree builder has copied them |
 | Outline | 1.5 by 1, 63% start | die 317.52 x 211.68 um, core 308.88 x 203.04 um, 62.7% at the start, fixed at RTL freeze |
 | Layers | M1 to M7 only | nothing above M7; router 0 markers, DRC deck 0 violations |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | M6 14.2%, M7 11.9% |
@@ -50,16 +50,14 @@ RTL freeze is declared at commit `98ef887`, the last change to `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test, and the
 outline above is fixed with it (`doc/spec.rst`, Outline).
 
-The second whole sign-off run passed every check that judges the design,
-slack in both modes at SS, TT and FF among them, and failed only on the three
-rows that `signoff/pending` still held from the first run, which the command
-asks to remove once nothing under them fails. The rows are removed, and
-`signoff/pending` lists nothing. The design is signed off only when a whole run
-from a clean checkout gives SIGNOFF PASS, and that run has not yet been made on
-this commit.
+The whole sign-off run SO3 passed every check (29 passed, the rest with
+nothing to judge), with the design-review faults planted and caught, and
+`signoff/pending` lists nothing. Runs SO1 and SO2 before it are recorded in
+`runs/signoff_first.rst` and `runs/signoff_second.rst`.
 
 Closed, each on the runs named above:
 
+* The whole sign-off run, SIGNOFF PASS, and its figures in `runs/signoff.csv`.
 * The specification (`doc/`), the reference model and the two Murphi models of
   the bucket protocol, which find no error and catch planted faults.
 * RTL at full size, four lanes, with the self-checking testbench's twelve runs
