@@ -7,8 +7,8 @@ behind each pair of memory channels. Rows come in on its west edge from the
 memory fabric and leave, sorted into buckets, on its east edge. It is built for
 the chip's seven-layer stack and uses every layer from M1 to M7, so the chip
 routes around the tile and never over it. The outline is 317.52 x 211.68 um,
-fixed at RTL freeze. Measured figures below come from the routed layout of run
-CI1 in the run records. Timing figures rest on the SRAMs' typical-only views,
+fixed at RTL freeze. Measured figures below come from the routed layout that
+the whole sign-off run SO3 passed, in the run records. Timing figures rest on the SRAMs' typical-only views,
 so they are estimates.
 
 The behaviour at the ports and registers is specified in the *rp_tile
@@ -140,10 +140,12 @@ The static IR drop limit of 3% of the supply on each rail (21 mV at the
 typical corner's 0.70 V) is divided between the chip and the tile, because
 their drops add. The tile takes 1% (7 mV) from its M7 pins to any cell or
 macro inside, and the chip's grid must deliver the supply to the tile's M7
-pins within the other 2%. Our estimate of the tile's own drop is under 3 mV,
-at about 55 mW (30 mW of it in the 16 banks at 1.5 mW and the 12 register
-files at 0.5 mW). The first whole sign-off run measured 0.92% on ``VDD`` and
-0.91% on ``VSS`` from the M7 pins, inside the tile's share.
+pins within the other 2%. Sign-off measured 0.92% (6.5 mV) on the worse rail
+from the M7 pins, inside the tile's share, at 205.5 mW on the testbench's
+sustained workload at the typical corner. Of that, 146.7 mW is in the macros,
+as their Liberty gives it plus the specification's 1.5 mW for each bank and
+0.5 mW for each register file, so the chip's power plan can take the figure as
+an upper estimate for this workload.
 
 
 Layers
