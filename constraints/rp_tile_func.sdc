@@ -35,6 +35,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
+# Fanout limit. A BUFx4f at SS drives 30 average loads (0.6 fF of pin and 2 um of
+# wire each) at a third of the library's 320 ps slew limit.
+set_max_fanout 30 [current_design]
+
 # Input stream, west edge
 set core_outside [at_mean_arrival clk]
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}]

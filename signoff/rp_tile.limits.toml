@@ -111,3 +111,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 317.52 x 211.68 um, 1.5 by 1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 67213

@@ -115,3 +115,7 @@ fails = "bench:run/test=handshake_resets"
 [[fault]]
 patch = "tests/faults/core_reset_flag_not_set.patch"
 fails = "bench:run/test=core_reset"
+
+# Fanout limit of the specification, set in both modes' constraints
+[timing]
+max_fanout = 30
