@@ -291,63 +291,148 @@ layout-picture:
 	  LAYOUT_DEF=$(LAYOUT_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(LAYOUT_WORK)/pictures/routed \
 	  openroad -exit -no_init -threads $(LAYOUT_CORES) $(LAYOUT_ROOT)/flow/pictures.tcl
 
-# Hand-off views: the abstract, Liberty at SS, TT and FF, and copies of the
-# GDS, netlist, SPEF and constraints. LAYOUT_VIEWS_DB is the folder of a routed
-# database (6_final.odb, .spef, .v, .gds and .def); by default the ECO's, made
-# first by layout-final, while any other folder is taken as it stands.
+# Hand-off views: the abstract, Liberty at SS, TT and FF, the GDS with the
+# macros drawn in, plain SDC of both modes, and copies of the netlist and SPEF.
+# LAYOUT_VIEWS_DB is the folder of a routed database (6_final.odb, .spef, .v,
+# .gds and .def); by default the ECO's, made first by layout-final, while any
+# other folder is taken as it stands. LAYOUT_VIEWS is the views' folder and
+# LAYOUT_VIEWS_WORK that of the logs and the readback.
 LAYOUT_VIEWS_DB     ?= $(LAYOUT_ECO)
 LAYOUT_VIEWS        ?= $(LAYOUT_WORK)/views
-LAYOUT_VIEWS_LOGS   ?= $(LAYOUT_WORK)/logs/asap7/rp_tile/views
+LAYOUT_VIEWS_WORK   ?= $(LAYOUT_VIEWS).work
 LAYOUT_VIEWS_SCRIPT  = $(LAYOUT_ROOT)/flow/views.tcl
-LAYOUT_VIEWS_CORES   = 4
-LAYOUT_VIEWS_FILES   = $(addprefix $(LAYOUT_VIEWS)/rp_tile,.lef _SS.lib _TT.lib _FF.lib .gds .v .spef .sdc)
+LAYOUT_VIEWS_CORES   = 1
+LAYOUT_VIEWS_JOBS   ?= 3
+LAYOUT_VIEWS_CORNERS = SS TT FF
+LAYOUT_VIEWS_FILES   = $(addprefix $(LAYOUT_VIEWS)/rp_tile,.lef .gds .v .spef _func.sdc _shift.sdc \
+  $(foreach corner,$(LAYOUT_VIEWS_CORNERS),_$(corner).lib))
+LAYOUT_VIEWS_SHIFT_SDC ?= $(LAYOUT_ROOT)/constraints/rp_tile_shift.sdc
 
 # Each corner's cell libraries as the platform names them
 LAYOUT_VIEWS_LIBS_SS = WC_NLDM_LIB_FILES
 LAYOUT_VIEWS_LIBS_TT = TC_NLDM_LIB_FILES
 LAYOUT_VIEWS_LIBS_FF = BC_NLDM_LIB_FILES
 
+$(LAYOUT_VIEWS_WORK)/libs_%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) $(LAYOUT_FLOW_ARGS) print-$(LAYOUT_VIEWS_LIBS_$*) print-ADDITIONAL_LIBS | \
+	  sed -n -E 's/^($(LAYOUT_VIEWS_LIBS_$*)|ADDITIONAL_LIBS): //p' | tr '\n' ' ' > $@.new
+	@test -s $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_VIEWS_WORK)/macro_lefs.txt: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) $(LAYOUT_FLOW_ARGS) print-ADDITIONAL_LEFS | sed -n -E 's/^ADDITIONAL_LEFS: //p' > $@.new
+	@test -s $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The timing model counts the clock port's driving cell into every arc, so the
-# views are written from the functional constraints without set_driving_cell.
-$(LAYOUT_VIEWS)/rp_tile.sdc: $(LAYOUT_SDC)
+# Liberty views are written from the functional constraints without
+# set_driving_cell. The drivers come back afterwards for the clock arrival.
+$(LAYOUT_VIEWS_WORK)/model.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
 	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+$(LAYOUT_VIEWS_WORK)/drivers.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	grep '^[[:space:]]*set_driving_cell' $< > $@.new
 	mv $@.new $@
 
 # One router session a corner, with that corner's libraries alone: with the slow
 # corner loaded too, the fast view took the slow corner's minimum clock period.
 # The abstract is written in the SS session.
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_VIEWS_DB)/6_final.odb $(LAYOUT_VIEWS_DB)/6_final.spef \
-  $(LAYOUT_VIEWS)/rp_tile.sdc $(LAYOUT_VIEWS_SCRIPT)
+  $(LAYOUT_VIEWS_WORK)/model.sdc $(LAYOUT_VIEWS_WORK)/drivers.sdc $(LAYOUT_VIEWS_SCRIPT)
 
 define layout_views_session
-	@mkdir -p $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_LOGS)
-	libs="$$($(MAKE) $(LAYOUT_FLOW_ARGS) print-$(LAYOUT_VIEWS_LIBS_$(1)) print-ADDITIONAL_LIBS | \
-	  sed -n -E 's/^($(LAYOUT_VIEWS_LIBS_$(1))|ADDITIONAL_LIBS): //p')" && test -n "$$libs" && \
-	VIEWS_CORNER=$(1) VIEWS_LIBS="$$libs" VIEWS_DB=$(LAYOUT_VIEWS_DB)/6_final.odb \
-	  VIEWS_SPEF=$(LAYOUT_VIEWS_DB)/6_final.spef VIEWS_SDC=$(LAYOUT_VIEWS)/rp_tile.sdc \
-	  VIEWS_LIB=$(LAYOUT_VIEWS)/rp_tile_$(1).lib.new VIEWS_LEF=$(2) \
+$(LAYOUT_VIEWS)/rp_tile_$(1).lib $(LAYOUT_VIEWS_WORK)/arrivals_$(1).txt $(2) &: $(LAYOUT_VIEWS_INPUTS) \
+  $(LAYOUT_VIEWS_WORK)/libs_$(1).txt
+	@mkdir -p $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_WORK)
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$$$(cat $(LAYOUT_VIEWS_WORK)/libs_$(1).txt)" \
+	  VIEWS_DB=$(LAYOUT_VIEWS_DB)/6_final.odb VIEWS_SPEF=$(LAYOUT_VIEWS_DB)/6_final.spef \
+	  VIEWS_SDC=$(LAYOUT_VIEWS_WORK)/model.sdc VIEWS_DRIVERS=$(LAYOUT_VIEWS_WORK)/drivers.sdc \
+	  VIEWS_LIB=$(LAYOUT_VIEWS)/rp_tile_$(1).lib.new VIEWS_ARRIVALS=$(LAYOUT_VIEWS_WORK)/arrivals_$(1).txt \
+	  VIEWS_LEF=$(2) \
 	  $(LAYOUT_ROUTER) -exit -no_init -threads $(LAYOUT_VIEWS_CORES) \
-	  -log $(LAYOUT_VIEWS_LOGS)/rp_tile_$(1).log $(LAYOUT_VIEWS_SCRIPT)
+	  -log $(LAYOUT_VIEWS_WORK)/rp_tile_$(1).log $(LAYOUT_VIEWS_SCRIPT)
+	test -s $(LAYOUT_VIEWS_WORK)/arrivals_$(1).txt
 	mv $(LAYOUT_VIEWS)/rp_tile_$(1).lib.new $(LAYOUT_VIEWS)/rp_tile_$(1).lib
 endef
+$(eval $(call layout_views_session,SS,$(LAYOUT_VIEWS_WORK)/abstract.lef))
+$(eval $(call layout_views_session,TT,))
+$(eval $(call layout_views_session,FF,))
 
-$(LAYOUT_VIEWS)/rp_tile_SS.lib $(LAYOUT_VIEWS)/rp_tile.lef &: $(LAYOUT_VIEWS_INPUTS)
-	$(call layout_views_session,SS,$(LAYOUT_VIEWS)/rp_tile.lef.new)
-	mv $(LAYOUT_VIEWS)/rp_tile.lef.new $(LAYOUT_VIEWS)/rp_tile.lef
+# Plain SDC of each mode, port budgets counted from the SS clock arrival
+$(LAYOUT_VIEWS)/rp_tile_func.sdc: $(LAYOUT_SDC) $(LAYOUT_VIEWS_WORK)/arrivals_SS.txt \
+  $(LAYOUT_ROOT)/scripts/flatten_sdc.tcl
+	tclsh $(LAYOUT_ROOT)/scripts/flatten_sdc.tcl $< $(LAYOUT_VIEWS_WORK)/arrivals_SS.txt SS $@
 
-$(LAYOUT_VIEWS)/rp_tile_TT.lib: $(LAYOUT_VIEWS_INPUTS)
-	$(call layout_views_session,TT,)
+$(LAYOUT_VIEWS)/rp_tile_shift.sdc: $(LAYOUT_VIEWS_SHIFT_SDC) $(LAYOUT_VIEWS_WORK)/arrivals_SS.txt \
+  $(LAYOUT_ROOT)/scripts/flatten_sdc.tcl
+	tclsh $(LAYOUT_ROOT)/scripts/flatten_sdc.tcl $< $(LAYOUT_VIEWS_WORK)/arrivals_SS.txt SS $@
 
-$(LAYOUT_VIEWS)/rp_tile_FF.lib: $(LAYOUT_VIEWS_INPUTS)
-	$(call layout_views_session,FF,)
+# GDS with the macros drawn from their LEF, and the abstract opened at its pins
+$(LAYOUT_VIEWS)/rp_tile.gds: $(LAYOUT_VIEWS_DB)/6_final.gds $(LAYOUT_VIEWS_WORK)/macro_lefs.txt \
+  $(LAYOUT_ROOT)/scripts/gds_macros.py
+	@mkdir -p $(@D)
+	python3 $(LAYOUT_ROOT)/scripts/gds_macros.py $< $(LAYOUT_PLATFORM)/KLayout/asap7.lyt $@.new.gds \
+	  $$(cat $(LAYOUT_VIEWS_WORK)/macro_lefs.txt)
+	mv $@.new.gds $@
 
-$(addprefix $(LAYOUT_VIEWS)/rp_tile.,gds v spef): $(LAYOUT_VIEWS)/rp_tile.%: $(LAYOUT_VIEWS_DB)/6_final.%
+$(LAYOUT_VIEWS)/rp_tile.lef: $(LAYOUT_VIEWS_WORK)/abstract.lef $(LAYOUT_VIEWS)/rp_tile.gds \
+  $(LAYOUT_ROOT)/scripts/abstract_cutouts.py
+	python3 $(LAYOUT_ROOT)/scripts/abstract_cutouts.py $< $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(LAYOUT_VIEWS)/rp_tile.gds $@.new
+	mv $@.new $@
+
+$(addprefix $(LAYOUT_VIEWS)/rp_tile.,v spef): $(LAYOUT_VIEWS)/rp_tile.%: $(LAYOUT_VIEWS_DB)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Readback in fresh sessions with the kit's files and the views alone: the LEF
+# with the seven-layer technology, the netlist and SPEF under each mode's SDC
+# at every corner, and the Liberty in a wrapper that times the tile's ports
+LAYOUT_VIEWS_READBACK = $(LAYOUT_VIEWS_WORK)/readback
+LAYOUT_VIEWS_TIMINGS = $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(addprefix $(LAYOUT_VIEWS_READBACK)/, \
+  flat_func_$(corner).txt flat_shift_$(corner).txt wrapper_$(corner).txt))
+
+$(LAYOUT_VIEWS_READBACK)/lef.txt: $(LAYOUT_VIEWS)/rp_tile.lef $(LAYOUT_ROOT)/scripts/read_lef_view.tcl
+	@mkdir -p $(@D)
+	VIEWS_TECH_LEF=$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef VIEWS_LEF=$< VIEWS_REPORT=$@ \
+	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/read_lef_view.tcl > $(@:.txt=.log) 2>&1 || \
+	  { tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(addprefix $(LAYOUT_VIEWS_READBACK)/rp_tile_chip,.v _func.sdc _exceptions.txt) &: \
+  $(LAYOUT_VIEWS)/rp_tile.v $(LAYOUT_VIEWS)/rp_tile_func.sdc $(LAYOUT_ROOT)/scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 $(LAYOUT_ROOT)/scripts/view_wrapper.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_READBACK)
+
+LAYOUT_VIEWS_BUDGET_PORTS = s_axis_* m_axis_* ring_in_* ring_out_*
+LAYOUT_VIEWS_STA = sta -no_init -no_splash -exit -threads 1 $(LAYOUT_ROOT)/scripts/time_views.tcl \
+  > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+
+define layout_views_readback
+$(LAYOUT_VIEWS_READBACK)/flat_$(1)_$(2).txt: $(LAYOUT_VIEWS)/rp_tile.v $(LAYOUT_VIEWS)/rp_tile.spef \
+  $(LAYOUT_VIEWS)/rp_tile_$(1).sdc $(LAYOUT_VIEWS_WORK)/libs_$(2).txt $(LAYOUT_ROOT)/scripts/time_views.tcl
+	@mkdir -p $$(@D)
+	VIEWS_LIBS="$$$$(cat $(LAYOUT_VIEWS_WORK)/libs_$(2).txt)" VIEWS_NETLIST=$(LAYOUT_VIEWS)/rp_tile.v \
+	  VIEWS_TOP=rp_tile VIEWS_SPEF=$(LAYOUT_VIEWS)/rp_tile.spef VIEWS_SDC=$(LAYOUT_VIEWS)/rp_tile_$(1).sdc \
+	  $(if $(filter func,$(1)),VIEWS_BUDGET_PORTS='$(LAYOUT_VIEWS_BUDGET_PORTS)') VIEWS_REPORT=$$@ $$(LAYOUT_VIEWS_STA)
+endef
+$(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(foreach mode,func shift, \
+  $(eval $(call layout_views_readback,$(mode),$(corner)))))
+
+$(LAYOUT_VIEWS_READBACK)/wrapper_%.txt: $(LAYOUT_VIEWS)/rp_tile_%.lib $(LAYOUT_VIEWS_READBACK)/rp_tile_chip.v \
+  $(LAYOUT_VIEWS_READBACK)/rp_tile_chip_func.sdc $(LAYOUT_VIEWS_WORK)/libs_%.txt $(LAYOUT_ROOT)/scripts/time_views.tcl
+	VIEWS_LIBS="$$(cat $(LAYOUT_VIEWS_WORK)/libs_$*.txt)" VIEWS_LIBERTY=$< \
+	  VIEWS_NETLIST=$(LAYOUT_VIEWS_READBACK)/rp_tile_chip.v VIEWS_TOP=rp_tile_chip \
+	  VIEWS_SDC=$(LAYOUT_VIEWS_READBACK)/rp_tile_chip_func.sdc VIEWS_REPORT=$@ $(LAYOUT_VIEWS_STA)
+
 .PHONY: layout-views
 layout-views: $(if $(filter $(LAYOUT_ECO),$(LAYOUT_VIEWS_DB)),layout-final)
-	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_VIEWS_FILES)
-	python3 $(LAYOUT_ROOT)/scripts/check_views.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_DB)/6_final.def
+	$(MAKE) -f $(LAYOUT_MK) -j $(LAYOUT_VIEWS_JOBS) $(LAYOUT_VIEWS_FILES)
+	$(MAKE) -f $(LAYOUT_MK) -j $(LAYOUT_VIEWS_JOBS) $(LAYOUT_VIEWS_READBACK)/lef.txt $(LAYOUT_VIEWS_TIMINGS)
+	python3 $(LAYOUT_ROOT)/scripts/check_views.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_WORK) \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
