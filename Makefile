@@ -2,7 +2,8 @@
 #
 #   make test       what CI runs on every landing
 #   make signoff    every level from a clean checkout to GDS, the project's own checks, then the sign-off command
-#   make views      hand-off views of the routed tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
+#   make views      hand-off views of the routed tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+#                   of both modes) and their readback
 #   make model      the protocol models (outside CI)
 
 SHELL := /bin/bash
@@ -56,6 +57,7 @@ signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES)
 SIGNOFF_WHOLE_CORES ?= 4
 
-# Hand-off views of the routed tile in build/layout/views
+# Hand-off views of the routed tile and their readback, in build/layout/views
+# unless LAYOUT_VIEWS names another folder
 .PHONY: views
 views: layout-views

@@ -7,45 +7,126 @@ behind each pair of memory channels. Rows come in on its west edge from the
 memory fabric and leave, sorted into buckets, on its east edge. It is built for
 the chip's seven-layer stack and uses every layer from M1 to M7, so the chip
 routes around the tile and never over it. The outline is 317.52 x 211.68 um,
-fixed at RTL freeze. Measured figures below come from the routed layout that
-the whole sign-off run SO3 passed, in the run records. Timing figures rest on the SRAMs' typical-only views,
-so they are estimates.
+fixed at RTL freeze.
+
+The figures below come from the routed layout that the whole sign-off run SO3
+(commit 026ca4b) passed. Each names its source: the SO3 report, the project's
+clock report on that layout, or the readback that ``make views`` runs on the
+views written from it. Timing rests on the SRAM macros' typical-only views, so
+its figures are estimates.
 
 The behaviour at the ports and registers is specified in the *rp_tile
 interface* document, and the design in the *rp_tile specification*.
 
 
-Ports and sides
-===============
+Pins
+====
 
-.. list-table::
+Every signal pin is one shape of 0.024 x 0.084 um on the die's edge. The
+centres of the west and east pins lie at y = 0.012 + 0.048 k um from the
+tile's origin, and those of the north pins at x = 0.012 + 0.048 k um. So every
+pin sits on a chip track when the chip's M4 tracks pass 0.012 um above the
+tile's origin and its M5 tracks 0.012 um to the right of it, modulo the
+0.048 um pitch. The LEF view has each pin's place.
+
+.. list-table:: Signal pins (LEF view)
    :header-rows: 1
-   :widths: 12 40 48
+   :widths: 9 7 38 8 12 26
 
    * - Edge
+     - Layer
      - Ports
-     - Order
+     - Bits
+     - Clock
+     - Budget outside the tile, max / min
    * - West
-     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``,
-       ``s_axis_tvalid``, ``s_axis_tready``
-     - Rows 0 to 3 of the beat from north to south, each row's keep bits
-       beside its data
+     - M4
+     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 578
+     - ``clk``
+     - input, 250 ps / 0
+   * - West
+     - M4
+     - ``s_axis_tready``
+     - 1
+     - ``clk``
+     - output, 250 ps / 0
    * - East
-     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``,
-       ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-     - Beat rows 0 to 3 from north to south
+     - M4
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - 588
+     - ``clk``
+     - output, 345 ps / 0
+   * - East
+     - M4
+     - ``m_axis_tready``
+     - 1
+     - ``clk``
+     - input, 345 ps / 0
    * - North
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_valid``,
-       ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - ``clk`` near the middle of the edge
-   * - South
-     - None
+     - M5
+     - ``ring_in_valid``, ``ring_in_data``
+     - 97
+     - ``ring_clk``
+     - input, 4 ns / 0
+   * - North
+     - M5
+     - ``ring_out_valid``, ``ring_out_data``
+     - 97
+     - ``ring_clk``
+     - output, 4 ns / 0
+   * - North
+     - M5
+     - ``clk``, ``ring_clk``
+     - 2
      -
+     - clock pins
+   * - North
+     - M5
+     - ``rst_n``, ``ring_rst_n``
+     - 2
+     - own domain
+     - see `Resets`_
+   * - North
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - chain's clock
+     - see `Scan`_
 
-Signal pins lie on M4 and M6 on the west and east edges and on M5 and M7 on
-the north edge. Their exact places are in the LEF view. The supply pins are
-described under `Power`_.
+The west and east edges carry rows 0 to 3 of the beat from north to south,
+each row's keep bits beside its data (y from 4.48 to 207.23 um), with the
+handshake and ``tlast`` pins in the middle (y from 89.7 to 122.0 um). On the
+north edge ``ring_clk`` and the ring ports lie at x from 7.5 to 62.8 um,
+``rst_n``, ``clk`` and ``scan_en`` at x from 71.6 to 72.9 um. Scan chains 0
+to 15 each have their pair of pins in their own sixteenth of the width, west
+to east, and chain 16 has its pair beside the ring ports. Neighbouring pins are at
+least 0.288 um apart on the west and east edges and 0.096 um on the north
+edge.
+
+Each budget is the time taken outside the tile, counted from the mean clock
+arrival at the tile's own registers. The minimum delay is 0 ps in every case,
+so hold is met inside the tile. Every output comes straight from a flop. The
+inputs with the most logic behind them are ``s_axis_tvalid`` and
+``m_axis_tready``, which enable the input and output registers.
+
+.. list-table:: Time left inside the tile for setup (period less the budget and the 20 ps uncertainty)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``s_axis_*``
+     - 250 ps
+     - 419.6 ps
+   * - ``m_axis_*``
+     - 345 ps
+     - 324.6 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns
+     - 5.98 ns
 
 
 Clocks
@@ -53,67 +134,152 @@ Clocks
 
 ``clk`` is the core clock, 1.45 GHz (689.6 ps), and ``ring_clk`` the register
 ring clock, 100 MHz and asynchronous to ``clk``. In scan shift both run at
-10 ns.
+10 ns. The neighbouring memory-fabric tiles exchange data with this tile
+without retiming, so the chip's tree must deliver ``clk`` to this pin balanced
+with the clock pins of the neighbours. From the pin, the insertion delay to
+every flop and macro is at most 380 ps, and the skew between any two of them
+is within 60 ps. The same holds for ``ring_clk``.
 
-The neighbouring memory-fabric tiles exchange data with this tile without
-retiming, so the tile promises a fixed window for its clock. From the ``clk``
-pin, the insertion delay to every flop and macro is at most 380 ps, and the
-skew between any two of them is within 60 ps. The same holds for ``ring_clk``.
-The chip's clock tree delivers ``clk`` to this pin balanced with the clock
-pins of the neighbours. On the routed tile ``clk`` reaches its flops and macros
-in at most 304 ps at the slow corner with 36.8 ps of skew, and ``ring_clk`` in
-167 ps with 12.7 ps. The Liberty views carry the insertion delay of each corner.
-
-
-Port budgets
-============
-
-Each budget is the time taken outside the tile, counted from the mean clock
-arrival at the tile's own registers. The minimum delay is 0 ps in every case,
-so hold is met inside the tile.
-
-.. list-table::
+.. list-table:: Clock arrival at the registers, ps
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 16 12 12 12 12 12 12 12
 
-   * - Ports
-     - Clock
-     - Outside the tile
-     - Left inside (setup)
-   * - ``s_axis_*``, in and out
-     - ``clk``
-     - 250 ps
-     - about 420 ps
-   * - ``m_axis_*``, in and out
-     - ``clk``
-     - 345 ps
-     - about 325 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 4 ns
-     - about 6 ns
+   * - Figure
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` TT
+     - ``ring_clk`` FF
+     - Source
+   * - Mean, all registers
+     - 281.5
+     - 217.7
+     - 182.7
+     - 157.8
+     - 120.8
+     - 100.3
+     - SO3
+   * - Port registers, farthest from the mean
+     - 16.3
+     - 17.2
+     - 17.7
+     - 1.7
+     - 1.4
+     - 2.1
+     - SO3
+   * - Insertion, latest flop or macro
+     - 304.1
+     - 240.3
+     - 204.7
+     - 167.1
+     - 129.6
+     - 109.5
+     - clock report
+   * - Skew, flops and macros
+     - 36.8
+     - 34.1
+     - 33.6
+     - 12.7
+     - 11.0
+     - 11.2
+     - clock report
 
-The time left inside is the period less the outside budget and the 20 ps of
-setup uncertainty. Every output comes straight from a flop. The inputs with the
-most logic behind them are ``s_axis_tvalid`` and ``m_axis_tready``, which
-enable the input and output registers. The timing views assume a ``BUFx2_ASAP7_75t_L`` driving
-each input and 2 fF on each output.
+The port registers are the 1,664 flops on ``clk`` and 194 on ``ring_clk``
+that the port paths reach. Sign-off holds them within 5% of the period of the
+mean (34.5 ps on ``clk``, 500 ps on ``ring_clk``). The Liberty views carry the
+insertion delay of each corner on their clock pins.
+
+
+Constraints
+===========
+
+The SDC views ``rp_tile_func.sdc`` and ``rp_tile_shift.sdc`` are plain SDC.
+The project's constraints count each port budget from the mean clock arrival
+at the registers, which a script of the sign-off command measures in the timer
+at the time they are read. In the views that arrival is a number, taken at SS
+on the views' own SPEF, so an input delay is the budget plus the arrival and an
+output delay the budget less the arrival. For example, ``s_axis_tdata`` has a maximum input
+delay of 250 + 277.2 = 527.2 ps on ``clk``, and ``m_axis_tdata`` a maximum
+output delay of 345 - 277.2 = 67.8 ps.
+
+.. list-table:: Mean clock arrival at the registers on the views' SPEF, ps (views readback)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - SS, in the SDC
+     - TT
+     - FF
+     - TT less SS
+     - FF less SS
+   * - ``clk``
+     - 277.2
+     - 213.7
+     - 178.9
+     - -63.5
+     - -98.3
+   * - ``ring_clk``
+     - 155.6
+     - 119.0
+     - 98.8
+     - -36.6
+     - -56.8
+
+SO3 measured 281.5 ps for ``clk`` at SS, 4.3 ps more, on its own extraction.
+At another corner the registers' clock comes earlier than the SDC assumes.
+With the SS numbers at FF, the input setup and output hold checks read 98.3 ps
+too strict and the input hold and output setup checks 98.3 ps too loose (56.8
+ps on ``ring_clk``). To time a port at TT or FF against its budget, add the
+difference in the table to every input delay of that clock and subtract it
+from every output delay. The readback timed the routed netlist with its SPEF
+under both views unchanged.
+
+.. list-table:: Netlist, SPEF and SDC view, worst slack in ps, setup / hold (views readback)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - 7.7 / 25.3
+     - 47.2 / -0.3
+     - 53.2 / -53.3
+   * - ``shift``
+     - 486.2 / 26.9
+     - 556.8 / 15.4
+     - 593.3 / -44.1
+
+The negative hold slacks at TT and FF are output hold checks made too strict by
+the SS arrival, as described above. Sign-off, which counts from each corner's
+own arrival, found no hold miss (9.4 ps at FF, in SO3).
 
 
 Resets
 ======
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
-active low and asynchronous at the pins, are synchronized inside the tile, and
-must be held low for at least four cycles of their own clock. They are
-independent, and a reset of one domain alone leaves the other running.
+active low and asynchronous at the pins. Each enters only the first flop of its
+domain's two-flop synchronizer, and every flop is reset synchronously from that
+synchronizer, so both clocks must run while a reset is asserted. Each reset
+must be held low for at least four cycles of its own clock. The constraints
+bound each pin's wire to one period of its clock (689.6 ps and 10 ns) and
+check no hold on it. The two resets are independent, and a reset of one domain
+alone leaves the other running.
 
 At power-up the ring's registers hold random values until its reset has acted,
 and the core reads some of them through its synchronizers (``enable`` and the
-clear request of ``core_reset``). So ``rst_n`` must stay low until at least
-four ``ring_clk`` cycles after ``ring_rst_n`` has gone low. The four-state reset
-check showed an unknown ``s_axis_tready`` on the netlist when the core left
-reset first.
+clear request of ``core_reset``). The four-state reset check showed an unknown
+``s_axis_tready`` on the netlist when the core left reset first. The power-up
+order is therefore:
+
+1. Bring up VDD, then start ``clk`` and ``ring_clk``, with both resets low.
+2. Keep ``rst_n`` low until at least four ``ring_clk`` cycles after
+   ``ring_rst_n`` went low, and both low for at least four cycles of their own
+   clocks.
+3. Release the resets in either order.
 
 Two consequences for the chip:
 
@@ -129,34 +295,122 @@ Two consequences for the chip:
 Power
 =====
 
-The tile has two supplies, ``VDD`` and ``VSS``. It is fed over its M7 straps,
-which are its supply pins, as in the chip's grid. The straps run north-south
-over the full height of the tile in pairs every 10.8 um, 0.288 um wide. The
-chip's M7 straps continue them across the north and south edges, so the chip
-grid uses the same pitch and offset over the tile's columns. There is no
-supply pin on any other layer.
+The tile has two supplies, ``VDD`` and ``VSS``. Its supply pins are its M7
+straps, 29 for each net, and there is no supply pin on any other layer. Each
+strap is 0.544 um wide and runs north to south from y = 4.311 to 207.369 um,
+so it stops 4.311 um short of the north and south edges. The ``VSS`` straps
+start at x = 6.048 um and the ``VDD`` straps at x = 7.136 um, each net's
+repeating every 10.8 um.
 
 The static IR drop limit of 3% of the supply on each rail (21 mV at the
 typical corner's 0.70 V) is divided between the chip and the tile, because
 their drops add. The tile takes 1% (7 mV) from its M7 pins to any cell or
-macro inside, and the chip's grid must deliver the supply to the tile's M7
-pins within the other 2%. Sign-off measured 0.92% (6.5 mV) on the worse rail
-from the M7 pins, inside the tile's share, at 205.5 mW on the testbench's
-sustained workload at the typical corner. Of that, 146.7 mW is in the macros,
-as their Liberty gives it plus the specification's 1.5 mW for each bank and
-0.5 mW for each register file, so the chip's power plan can take the figure as
-an upper estimate for this workload.
+macro pin, and the chip must deliver the supply to the M7 pins within the
+other 2%. SO3 measured 0.92% (6.47 mV) on ``VDD`` and 0.91% (6.34 mV) on
+``VSS``, both at lane 3's level-6 register file, at 205.5 mW on the
+testbench's sustained workload at TT. That analysis feeds each net over the
+whole length of its 29 M7 pin shapes as ideal supplies. So the chip must feed
+the straps along their length, from above, at the straps' own pitch and offset.
+Feeding them only at their ends was not analysed, and it is a different case,
+because each strap alone is 0.544 um wide and 203 um long, about 370 squares
+of M7.
+
+Where the chip's M7 reaches a strap end from the north or south edge, it can
+do so at 113 of the 116 ends. The tile's own M7 wires in the margin block the
+north end of the ``VDD`` strap at x = 201.536 um and the south ends of the
+``VSS`` straps at x = 232.848 and 243.648 um. The LEF view opens the other
+ends' columns (see `Edges and routing`_).
+
+Of the 205.5 mW, 146.7 mW is in the macros. That is what their Liberty views
+give, plus the specification's assumption of 1.5 mW for each of the 16 banks
+and 0.5 mW for each of the 12 register files (30 mW), so the chip's power plan
+can take the figure as an upper estimate for this workload.
 
 
-Layers
-======
+Edges and routing
+=================
 
-The stack has M1 to M7 only. The tile has no shape or via above M7, and its
+The stack has M1 to M7 only, and the tile has no shape or via above M7. Its
 LEF must be read with the seven-layer technology LEF that the project's
-technology script derives from the ASAP7 kit. Inside the tile the power grid
-takes 14.2% of the M6 tracks and 11.9% of the M7 tracks over the cell rows,
-within the limit of 30%. Since the tile uses M7 for signals and straps, the chip routes no wire
-across it.
+technology script derives from the ASAP7 kit. The tile's cells stay 4.32 um
+(16 rows) inside the outline, and its wires use that margin on M2 to M7.
+
+The LEF view obstructs M1 to M7 over the whole outline, with two kinds of
+opening on the pin layers. Each pin is opened by the layer's minimum spacing
+around it (0.024 um on M4 and M5, 0.032 um on M7), and on M7 the column from
+each free strap end to the die's edge is opened, widened by the same spacing.
+The chip therefore:
+
+* routes nothing over the tile on any layer,
+* reaches each signal pin on its own layer from outside the edge, straight in
+  (M4 horizontally on the west and east edges, M5 vertically on the north
+  edge),
+* reaches the supply straps as described under `Power`_.
+
+The tile needs no halo of its own beyond the spacing that the chip's tools
+keep from an obstruction.
+
+
+Views handed over
+=================
+
+``make views`` builds the views from the routed database in
+``build/layout/views`` (another folder through ``LAYOUT_VIEWS``), reads them
+back in fresh sessions with only the kit's files, and writes a summary of the
+readback to ``readback.rpt`` in ``build/layout/views.work``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``rp_tile.gds``
+     - The routed layout with the standard cells merged in. The kit has no
+       layout of its fake SRAMs, so each macro cell holds the outline and the
+       pins of its LEF (metal, pin shape and label). Their obstructions are left
+       out, because in the kit they cover the pins and, drawn as metal, would
+       short them.
+   * - ``rp_tile.lef``
+     - Abstract with the outline, the pins with their layers and the
+       obstructions on M1 to M7, opened as under `Edges and routing`_
+   * - ``rp_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the ports at each corner
+   * - ``rp_tile.v``
+     - The routed Verilog netlist
+   * - ``rp_tile.spef``
+     - Parasitics extracted by the router from the routed layout
+   * - ``rp_tile_func.sdc``, ``rp_tile_shift.sdc``
+     - Plain SDC of the functional and scan shift modes, as under
+       `Constraints`_
+
+Each corner's Liberty view is written in a session with only that corner's
+libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines. With the slow corner loaded as well, the fast view
+took the slow corner's minimum clock period, and the model writer counts the
+clock port's driving cell into every arc.
+
+The Liberty views hold the tile's derates (5% on cells and wires, 10% on the
+SRAM macros) in their setup and hold arcs, but not in their clock-to-output
+arcs. We wrote the SS view once with the derates at 1.0: its setup and hold
+arcs moved by about 20 ps and its clock-to-output arcs not at all. The chip's
+own OCV must therefore derate the tile's delay arcs as it derates its own cells
+(``set_timing_derate -cell_delay``, early 0.95 and late 1.05 or the chip's own
+figures), and must not derate the tile's checks (``-cell_check``), which would
+count the tile's derates twice. Every output comes from a flop, so the 10% of
+the SRAM macros touches no clock-to-output arc, and the setup and hold arcs
+hold it already. The readback checks the result. With the 5% on the
+Liberty's delay arcs, every port's slack through the Liberty lies between
+1.3 ps below and 0.3 ps above the flat netlist's in setup, and between 5.0 ps
+below and 0.6 ps above in hold, at every corner. A first readback without that
+derate read the outputs up to 26.3 ps too optimistic at SS.
+
+The model leaves out exceptions that end on a pin (``-to``) or pass through
+one (``-through``). Those are the bounds on the reset synchronizers and on
+``scan_out``, so the arcs of ``rst_n``, ``ring_rst_n`` and ``scan_out`` are
+tighter in the view than in the constraints. The 60 keep bits that the tile
+does not read (all but bit 16i of each row, see the *rp_tile interface*) have
+no arc.
 
 
 Register ring
@@ -171,10 +425,9 @@ Every request is safe to send twice.
 
 Software uses the following order of operations.
 
-At power-up:
+At power-up, after the resets (see `Resets`_):
 
-1. Hold both resets low together for at least four ring cycles, release them
-   in either order, and wait four ring cycles after the ring reset ends.
+1. Wait four ring cycles after the ring reset ends.
 2. Clear ``core_reset``: write 1 to STATUS bit 0, then read STATUS until bit 0
    is 0. Repeat the write if the bit stays 1 once the write is no longer
    answered BUSY.
@@ -208,53 +461,54 @@ Scan
 ====
 
 There are 17 scan chains of at most 2,000 flops: chains 0 to 15 on ``clk`` and
-chain 16 on ``ring_clk``. In scan shift ``scan_en`` is 1 and both clocks run at
-10 ns. In functional mode ``scan_en`` must be 0, and ``scan_out`` toggles with
-the chain contents.
+chain 16 on ``ring_clk``. In scan shift ``scan_en`` is 1, both clocks run at
+10 ns, and every port is held to 4 ns each way against its chain's clock. In
+functional mode ``scan_en`` must be 0, ``scan_out`` toggles with the chain
+contents, and the constraints bound ``scan_in`` and ``scan_out`` to one cycle
+of the chain's clock with no hold check.
 
 
-Views handed over
-=================
-
-The Makefile builds every view from the routed tile.
+What was checked
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 44 38
 
-   * - View
-     - Content
-   * - GDS
-     - The routed layout with the cells and macros merged in
-   * - LEF
-     - Abstract with the outline, pins and obstructions on M1 to M7
-   * - Liberty
-     - Timing model of the ports at the slow, typical and fast corners
-   * - Netlist
-     - The routed Verilog netlist
-   * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
-     - Constraints of the functional and scan shift modes, with the port
-       budgets above
-
-``make views`` writes them to ``build/layout/views`` and checks that each
-Liberty view has the tile's ports, that its clock-to-output and clock arcs grow
-from the fast to the slow corner, and that the LEF has the die's size and no
-layer above M7. Each corner's Liberty view is written in a session that has
-only that corner's libraries loaded, because with the slow corner loaded as
-well the fast view took the slow corner's minimum clock period.
-
-Three things to know when using the Liberty views:
-
-* They are written from the functional constraints without the
-  ``set_driving_cell`` lines, so the arcs hold no driver of the chip's. They do
-  hold the constraints' derates (5% on cells and wires, 10% on the SRAMs), so
-  the chip should not derate the tile's cell again.
-* The model leaves out exceptions that end on a pin (``-to``) or pass through
-  one (``-through``). Those are the bounds on the synchronizers and on
-  ``scan_out``, whose arcs are therefore tighter in the view than in the
-  constraints.
-* The SDC view uses the sign-off command's helper script for the mean clock
-  arrival at the registers (``at_mean_arrival``), so it is read where that
-  command is installed.
+   * - Check (source)
+     - Covered
+     - Not covered
+   * - DRC (SO3)
+     - The kit's deck, 258 rules, on the routed GDS: 0 violations. The
+       78,398 markers of 13 rules that stock blocks break too are not judged.
+     - The deck ran on 141 of the die's 704 windows, as the sign-off command
+       draws them. The SRAM macros are black boxes, taken as their LEF pins.
+   * - LVS (SO3)
+     - ASAP7 has no LVS deck, so the sign-off command traces the GDS's metal
+       and vias to the cells' pins: 0 shorts, 0 of 110,559 nets open, every
+       one of the 1,403 ports labelled on its pin.
+     - No device is extracted or compared. The SRAM macros are taken as their
+       LEF pins.
+   * - Timing (SO3)
+     - Setup and hold in both modes at SS, TT and FF on extracted parasitics,
+       with 5% OCV and 10% on the macros, port budgets and skew at the port
+       registers
+     - The SRAM macros have typical-only views, so every figure on a path
+       through them is an estimate.
+   * - IR drop and power (SO3)
+     - Static drop on both nets at TT, fed over the M7 pins, with the
+       testbench's workload and the assumed macro power
+     - Feeding at the strap ends only, dynamic drop, glitch power
+   * - Views readback (``make views``)
+     - The LEF read by OpenROAD with the seven-layer technology LEF: size,
+       every pin's side and layer, no pin under an obstruction, obstructions
+       on M1 to M7, every pin shape on the GDS's. The GDS: nothing above M7,
+       no empty cell. The SDC views: SDC commands only, read without a
+       message in a fresh timer session, netlist and SPEF timed at every
+       corner in both modes. The Liberty views in a wrapper that puts the
+       tile's ports around one ``rp_tile``: every port's slack against the
+       flat netlist's at every corner, failing on a port with an arc on one
+       side only, or more than 2 ps optimistic or 10 ps pessimistic.
+     - The 36 ports under an exception of the constraints (resets, scan
+       ports), and the shift mode, are not compared with the Liberty. The
+       GDS's macro cells hold LEF shapes, not the macros' layout.

@@ -1,21 +1,53 @@
 #!/usr/bin/env python3
-"""Check the hand-off views of rp_tile against its netlist and routed DEF.
+"""Check the hand-off views of rp_tile and their readback in fresh sessions.
 
-    python3 scripts/check_views.py VIEWS_DIR FINAL_DEF
+    python3 scripts/check_views.py VIEWS_DIR WORK_DIR KIT_LAYERS.lyt
+
+VIEWS_DIR holds the views, WORK_DIR/readback what the readback sessions
+wrote, and the kit's KLayout technology names the GDS layers. The summary
+goes to WORK_DIR/readback.rpt.
 """
 
+import fnmatch
 import re
 import sys
 from pathlib import Path
 
 CELL = "rp_tile"
 CORNERS = ("FF", "TT", "SS")
+MODES = ("func", "shift")
 SAMPLE_OUTPUTS = ("m_axis_tvalid", "s_axis_tready", "ring_out_valid")
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
 CLOCKS = ("clk", "ring_clk")
 CLOCK_ARCS = ("minimum_period", "min_clock_tree_path", "max_clock_tree_path")
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 TOP_METAL = 7
+SUPPLIES = ("VDD", "VSS")
+
+# Floorplan: side of each port group and the layer of its pins
+SIDES = (("s_axis_*", "west"), ("m_axis_*", "east"), ("*", "north"))
+SIDE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
+SUPPLY_LAYER = "M7"
+
+# How far a port's slack through the Liberty view may lie above (optimistic)
+# and below (pessimistic) its slack through the flat netlist, ps
+ARC_OPTIMISM = 2.0
+ARC_PESSIMISM = 10.0
+
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_gating_check",
+    "set_clock_sense", "set_sense", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
+    "set_false_path", "set_multicycle_path", "set_case_analysis", "set_disable_timing", "set_timing_derate",
+    "set_driving_cell", "set_drive", "set_input_transition", "set_load", "set_max_fanout",
+    "set_max_transition", "set_max_capacitance", "set_fanout_load", "set_ideal_network",
+    "set_min_pulse_width", "set_data_check", "set_units", "group_path", "set_operating_conditions",
+    "set_wire_load_model",
+}
+SDC_QUERIES = {
+    "get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+    "get_libs", "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design",
+}
 
 
 class CheckError(Exception):
@@ -209,27 +241,25 @@ def netlist_ports(path):
     return ports
 
 
-def def_die(path):
-    units = None
-    with path.open() as handle:
-        for line in handle:
-            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
-            if match:
-                units = int(match.group(1))
-            match = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
-            if match:
-                if units is None:
-                    raise CheckError(f"{path.name}: DIEAREA before UNITS")
-                x0, y0, x1, y1 = (int(value) for value in match.groups())
-                return (x1 - x0) / units, (y1 - y0) / units
-            if re.match(r"\s*(COMPONENTS|NETS)\b", line):
-                break
-    raise CheckError(f"{path.name}: no rectangular DIEAREA")
+def side_of(name):
+    for pattern, side in SIDES:
+        if fnmatch.fnmatchcase(name, pattern):
+            return side
+    raise CheckError(f"no side for port {name}")
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 0.0015 for a, b in zip(first, second))
 
 
 # LEF
 
-def check_lef(path, die, ports):
+def lef_text(path, ports):
+    """Size and pin names of the LEF as written, with nothing above M7."""
     text = path.read_text()
     macros = re.findall(r"^\s*MACRO\s+(\S+)", text, flags=re.M)
     if macros != [CELL]:
@@ -237,9 +267,6 @@ def check_lef(path, die, ports):
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, flags=re.M)
     if not size:
         raise CheckError(f"{path.name}: no SIZE")
-    width, height = float(size.group(1)), float(size.group(2))
-    if abs(width - die[0]) > 0.0005 or abs(height - die[1]) > 0.0005:
-        raise CheckError(f"{path.name}: SIZE {width} BY {height}, die {die[0]} by {die[1]}")
     too_high = set()
     for layer in re.findall(r"\bLAYER\s+(\S+)", text):
         metal = re.fullmatch(r"M(\d+)", layer)
@@ -250,22 +277,239 @@ def check_lef(path, die, ports):
         raise CheckError(f"{path.name}: layers above M{TOP_METAL}: {sorted(too_high)}")
     pins = set(re.findall(r"^\s*PIN\s+(\S+)", text, flags=re.M))
     missing = sorted(set(ports) - pins)
-    extra = sorted(pins - set(ports) - {"VDD", "VSS"})
+    extra = sorted(pins - set(ports) - set(SUPPLIES))
     if missing or extra:
         raise CheckError(f"{path.name}: pins missing {missing[:5]} ({len(missing)}), extra {extra[:5]} ({len(extra)})")
-    if not {"VDD", "VSS"} <= pins:
+    if not set(SUPPLIES) <= pins:
         raise CheckError(f"{path.name}: no VDD and VSS pins")
-    return width, height
+    shapes = len(re.findall(r"^\s*RECT\b", text.split("\n  OBS")[0], flags=re.M))
+    return (float(size.group(1)), float(size.group(2))), shapes
 
 
-# Views
+def lef_readback(path):
+    """The abstract as OpenROAD read it: size, pin shapes and obstructions."""
+    size = None
+    pins, obstructions = {}, []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["size"] and len(words) == 3:
+            size = (float(words[1]), float(words[2]))
+        elif words[:1] == ["pin"] and len(words) == 9:
+            pins.setdefault(words[1], []).append((words[2], words[3], words[4], tuple(map(float, words[5:9]))))
+        elif words[:1] == ["obs"] and len(words) == 6:
+            obstructions.append((words[1], tuple(map(float, words[2:6]))))
+        else:
+            raise CheckError(f"{path}: unreadable line {number}: {line[:60]!r}")
+    if size is None:
+        raise CheckError(f"{path}: no size")
+    return size, pins, obstructions
 
-def check_views(views, def_path):
-    ports = netlist_ports(views / f"{CELL}.v")
-    die = def_die(def_path)
-    width, height = check_lef(views / f"{CELL}.lef", die, ports)
-    print(f"lef: macro {CELL} {width} by {height} um, {len(ports)} ports, nothing above M{TOP_METAL}")
 
+def check_lef(views, readback, ports, failures):
+    (width, height), text_shapes = lef_text(views / f"{CELL}.lef", ports)
+    size, pins, obstructions = lef_readback(readback / "lef.txt")
+    if not same_box(size, (width, height)):
+        failures.append(f"lef: read back as {size}, written as {(width, height)}")
+    read_shapes = sum(len(shapes) for shapes in pins.values())
+    if read_shapes != text_shapes or set(pins) != set(ports) | set(SUPPLIES):
+        failures.append(f"lef: {read_shapes} pin shapes of {len(pins)} pins read back, {text_shapes} written")
+
+    sides = {}
+    for name, shapes in sorted(pins.items()):
+        if name in SUPPLIES:
+            for _, use, layer, box in shapes:
+                if layer != SUPPLY_LAYER or box[3] - box[1] < 0.9 * height or box[2] - box[0] > box[3] - box[1]:
+                    failures.append(f"lef: {name} shape {box} on {layer} is no north-south {SUPPLY_LAYER} strap")
+            continue
+        expected = side_of(name)
+        if len(shapes) != 1:
+            failures.append(f"lef: {name} has {len(shapes)} shapes")
+            continue
+        direction, use, layer, box = shapes[0]
+        touches = [side for side, at_edge in (("west", box[0] <= 0.0005), ("east", box[2] >= width - 0.0005),
+                                              ("south", box[1] <= 0.0005), ("north", box[3] >= height - 0.0005))
+                   if at_edge]
+        if touches != [expected] or layer != SIDE_LAYERS[expected]:
+            failures.append(f"lef: {name} on {layer} at {box} touches {touches or 'no edge'}, "
+                            f"expected the {expected} edge on {SIDE_LAYERS[expected]}")
+        if direction.lower() != ports[name]:
+            failures.append(f"lef: {name} is {direction}, the netlist has {ports[name]}")
+        sides.setdefault((expected, layer), []).append(name)
+
+    layers = {layer for layer, _ in obstructions}
+    missing = [f"M{number}" for number in range(1, TOP_METAL + 1) if f"M{number}" not in layers]
+    if missing:
+        failures.append(f"lef: no obstruction on {missing}")
+    covered = [(name, layer) for name, shapes in pins.items() for _, _, layer, box in shapes
+               if any(obstruction_layer == layer and overlap(box, obstruction)
+                      for obstruction_layer, obstruction in obstructions)]
+    if covered:
+        failures.append(f"lef: {len(covered)} pin shapes lie under an obstruction, first {covered[0]}")
+    return size, pins, sides, sorted(layers)
+
+
+# GDS
+
+def kit_layers(lyt):
+    """{name: (layer, datatype)} from the kit's KLayout technology."""
+    found = {}
+    for name, layer, datatype in re.findall(r"'([A-Za-z0-9_.]+) : (\d+)/(\d+)'", Path(lyt).read_text()):
+        found.setdefault(name, (int(layer), int(datatype)))
+    if "M1" not in found:
+        raise CheckError(f"{lyt}: no layer map")
+    return found
+
+
+def above_top(name):
+    match = re.match(r"([MV])(\d+)(\.|$)", name)
+    if not match:
+        return False
+    number = int(match.group(2))
+    return number > TOP_METAL if match.group(1) == "M" else number >= TOP_METAL
+
+
+def check_gds(views, lyt, size, lef_pins, failures):
+    import klayout.db as db
+
+    names = kit_layers(lyt)
+    numbers = {value: key for key, value in names.items()}
+    above = {value for key, value in names.items() if above_top(key)}
+    layout = db.Layout()
+    layout.read(str(views / f"{CELL}.gds"))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [CELL]:
+        raise CheckError(f"{CELL}.gds: top cells {tops}")
+    top = layout.top_cell()
+    die = top.dbbox()
+    if not same_box((die.left, die.bottom, die.right, die.top), (0, 0) + size):
+        failures.append(f"gds: outline {die}, LEF size {size}")
+    drawn_above = sorted(numbers.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
+                         for index in layout.layer_indexes()
+                         for info in [layout.get_info(index)]
+                         if (info.layer, info.datatype) in above and not top.begin_shapes_rec(index).at_end())
+    if drawn_above:
+        failures.append(f"gds: shapes on {drawn_above}")
+    used = {layout.cell(index).name for index in top.called_cells()}
+    empty = sorted(name for name in used if layout.cell(name).is_empty())
+    if empty:
+        failures.append(f"gds: empty cells {empty[:5]} ({len(empty)})")
+    pin_numbers = {value for key, value in names.items() if key.endswith(".PIN")}
+    pin_layers = [index for index in layout.layer_indexes()
+                  if (layout.get_info(index).layer, layout.get_info(index).datatype) in pin_numbers]
+
+    # Macros: the cells taller than a few rows
+    macros = sorted(name for name in used if layout.cell(name).dbbox().height() > 10)
+    for name in macros:
+        if not any(layout.cell(name).shapes(index).size() for index in pin_layers):
+            failures.append(f"gds: macro {name} has no pin shapes")
+
+    # Pins of the top cell: shapes of the pin datatype, named by the label on them
+    gds_pins = {}
+    for index in pin_layers:
+        info = layout.get_info(index)
+        layer = numbers.get((info.layer, 0), f"{info.layer}")
+        labels = layout.find_layer(*names[f"{layer}.LABEL"]) if f"{layer}.LABEL" in names else None
+        texts = [] if labels is None else [shape for shape in top.shapes(labels).each() if shape.is_text()]
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            inside = {text.text_string for text in texts if box.contains(text.dtext.trans.disp.to_p())}
+            # Only the first shape of a supply pin has a label; all carry the net's name.
+            if not inside and shape.property(1) in SUPPLIES:
+                inside = {shape.property(1)}
+            if len(inside) != 1:
+                failures.append(f"gds: pin shape {box} on {layer} has labels {sorted(inside)[:3]}")
+                continue
+            gds_pins.setdefault(inside.pop(), []).append(
+                (layer, (box.left, box.bottom, box.right, box.top)))
+    unmatched = []
+    for name, shapes in lef_pins.items():
+        found = list(gds_pins.get(name, []))
+        for _, _, layer, box in shapes:
+            match = next((item for item in found if item[0] == layer and same_box(item[1], box)), None)
+            if match is None:
+                unmatched.append((name, layer, box))
+            else:
+                found.remove(match)
+        if found:
+            unmatched.append((name, "in the GDS only", found[0]))
+    extra = sorted(set(gds_pins) - set(lef_pins))
+    if unmatched or extra:
+        failures.append(f"gds: {len(unmatched)} pin shapes differ from the LEF, first {unmatched[:1]}; "
+                        f"pins in the GDS only {extra[:3]}")
+    return len(used), macros
+
+
+# SDC
+
+def check_sdc(path, failures):
+    """Only SDC commands and object queries, one command a line."""
+    commands = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        where = f"{path.name} line {number}"
+        # Names in braces are taken as they stand.
+        bare = re.sub(r"\{[^{}]*\}", "{}", text)
+        if words[0] not in SDC_COMMANDS:
+            failures.append(f"sdc: {where} runs {words[0]!r}, which is no SDC command")
+        elif "$" in bare or ";" in bare or "{" in bare.replace("{}", "") or text.endswith("\\"):
+            failures.append(f"sdc: {where} has Tcl beyond SDC: {text[:60]!r}")
+        else:
+            queries = re.findall(r"\[\s*([^\s\]]+)", bare)
+            stray = [query for query in queries if query not in SDC_QUERIES]
+            if stray:
+                failures.append(f"sdc: {where} calls {stray}")
+        commands += 1
+    if not commands:
+        failures.append(f"sdc: {path.name} has no command")
+    return commands
+
+
+# Timing readback
+
+def slack(text):
+    return None if text in ("none", "open") else float(text)
+
+
+def timing_report(path, registers=None):
+    """Worst setup and hold, {port: (direction, setup, hold)}, and the ports that connect to nothing.
+    Lines on the port registers' clock go into registers as {clock: (count, least, mean, most)}."""
+    if not path.exists():
+        raise CheckError(f"{path.name} was not written")
+    worst, ports, unconnected = {}, {}, set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 2 and words[0] in ("setup", "hold"):
+            worst[words[0]] = slack(words[1])
+        elif len(words) == 5 and words[0] == "port" and words[3] == "open":
+            unconnected.add(words[1])
+        elif len(words) == 5 and words[0] == "port":
+            ports[words[1]] = (words[2], slack(words[3]), slack(words[4]))
+        elif len(words) == 6 and words[0] == "registers" and registers is not None:
+            registers[words[1]] = (int(words[2]), *map(float, words[3:6]))
+        else:
+            raise CheckError(f"{path.name}: unreadable line {number}: {line[:60]!r}")
+    if set(worst) != {"setup", "hold"} or not ports:
+        raise CheckError(f"{path.name}: incomplete")
+    return worst, ports, unconnected
+
+
+def sdc_messages(log):
+    """What the timer said while it read the SDC."""
+    lines = log.read_text().splitlines()
+    try:
+        start = lines.index(next(line for line in lines if line.startswith("time_views: reading")))
+        end = lines.index("time_views: read", start)
+    except (StopIteration, ValueError):
+        raise CheckError(f"{log.name}: the SDC was not read to its end")
+    return [line for line in lines[start + 1:end] if line.strip()]
+
+
+# Liberty
+
+def check_liberty(views, ports, failures):
     arcs_by_corner = {}
     for corner in CORNERS:
         path = views / f"{CELL}_{corner}.lib"
@@ -279,44 +523,177 @@ def check_views(views, def_path):
         if turned:
             raise CheckError(f"{path.name}: directions differ from the netlist at {turned[:5]}")
         arcs_by_corner[corner] = {}
-        # Clock-to-output of the sampled outputs, and each clock's period and tree delay
         for name, kinds in [(output, CLOCK_TO_OUTPUT) for output in SAMPLE_OUTPUTS] + \
                            [(clock, CLOCK_ARCS) for clock in CLOCKS]:
             arcs = timing_arcs(pins[name], templates, kinds)
             if not arcs:
                 raise CheckError(f"{path.name}: {name} has none of the arcs {kinds}")
             arcs_by_corner[corner][name] = arcs
-        print(f"{path.name}: cell {CELL}, {len(pins)} pins as in the netlist")
-
     for name in SAMPLE_OUTPUTS + CLOCKS:
         keys = [set(arcs_by_corner[corner][name]) for corner in CORNERS]
         if any(key != keys[0] for key in keys):
-            raise CheckError(f"{name}: the corners have different arcs")
+            failures.append(f"liberty: {name} has different arcs at the corners")
+            continue
         for key in sorted(keys[0]):
             tables = [arcs_by_corner[corner][name][key] for corner in CORNERS]
             firsts = [rows[0][0] for rows, _ in tables]
-            related, kind, side, delay = key
-            source = f" from {related}" if related and related != name else ""
-            label = f"{name} {kind}{source}, {side + ' ' if side else ''}{delay}"
-            print(f"{label}: FF {firsts[0]:.1f}  TT {firsts[1]:.1f}  SS {firsts[2]:.1f} ps")
             if not firsts[0] < firsts[1] < firsts[2]:
-                raise CheckError(f"{label}: not ordered FF < TT < SS at the first table entry")
-            # Where the corners share the table's indices, every entry must be ordered.
-            if tables[0][1] == tables[1][1] == tables[2][1]:
-                for fast, typical, slow in zip(*(sum(rows, []) for rows, _ in tables)):
-                    if not fast < typical < slow:
-                        raise CheckError(f"{label}: entry FF {fast} TT {typical} SS {slow} not ordered")
+                failures.append(f"liberty: {name} {key} not ordered FF < TT < SS: {firsts}")
+
+
+def compare_arcs(flat, wrapped, excepted):
+    """Differences of each port's slack, Liberty less flat, and the ports where only one of them is timed."""
+    differences, one_sided = [], []
+    for name, (_, *flat_slacks) in sorted(flat.items()):
+        if name in excepted or name not in wrapped:
+            continue
+        for kind, flat_value, wrapped_value in zip(("setup", "hold"), flat_slacks, wrapped[name][1:]):
+            if flat_value is None and wrapped_value is None:
+                continue
+            if flat_value is None or wrapped_value is None:
+                one_sided.append((name, kind, flat_value, wrapped_value))
+            else:
+                differences.append((wrapped_value - flat_value, name, kind))
+    return differences, one_sided
+
+
+def arrivals(work):
+    found = {}
+    for corner in CORNERS:
+        path = work / f"arrivals_{corner}.txt"
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) != 3 or words[0] != corner:
+                raise CheckError(f"{path.name}: unreadable line {line!r}")
+            found[(corner, words[1])] = float(words[2])
+    return found
+
+
+def check_views(views, work, lyt):
+    failures = []
+    report = []
+    readback = work / "readback"
+    ports = netlist_ports(views / f"{CELL}.v")
+
+    # Abstract and layout
+    size, lef_pins, sides, obstruction_layers = check_lef(views, readback, ports, failures)
+    report.append(f"LEF: {size[0]:g} x {size[1]:g} um, {len(ports)} signal pins and {len(SUPPLIES)} supplies, "
+                  f"read by OpenROAD with the seven-layer technology; obstructions on "
+                  f"{', '.join(layer for layer in obstruction_layers if layer.startswith('M'))}"
+                  f"{'; faults below' if any(item.startswith('lef:') for item in failures) else ''}")
+    for (side, layer), names in sorted(sides.items()):
+        report.append(f"  {side:6s} {layer}  {len(names):4d} pins")
+    straps = {name: len(lef_pins.get(name, [])) for name in SUPPLIES}
+    report.append(f"  supply {SUPPLY_LAYER}  " + ", ".join(f"{name} {count} straps" for name, count in straps.items()))
+    before = len(failures)
+    cells, macros = check_gds(views, lyt, size, lef_pins, failures)
+    report.append(f"GDS: {cells} cells under {CELL}, macros {', '.join(macros)} drawn, " +
+                  ("faults below" if len(failures) > before else
+                   f"nothing above M{TOP_METAL}, every LEF pin shape on its GDS pin shape"))
+
+    # Constraints
+    before = len(failures)
+    counts = {mode: check_sdc(views / f"{CELL}_{mode}.sdc", failures) for mode in MODES}
+    report.append("SDC: " + ", ".join(f"{mode} {count} commands" for mode, count in counts.items()) +
+                  (", faults below" if len(failures) > before else ", SDC commands only"))
+    times = arrivals(work)
+    report.append("Mean clock arrival at the registers, ps (the SDC counts from SS):")
+    for clock in CLOCKS:
+        report.append(f"  {clock:9s}" + "".join(f"  {corner} {times[(corner, clock)]:6.1f}" for corner in CORNERS) +
+                      f"   FF - SS {times[('FF', clock)] - times[('SS', clock)]:+.1f}, "
+                      f"TT - SS {times[('TT', clock)] - times[('SS', clock)]:+.1f}")
+
+    # Flat timing of the netlist and SPEF under each SDC
+    report.append("Netlist, SPEF and SDC view, worst slack in ps (setup, hold):")
+    flat = {}
+    unconnected = set()
+    port_registers = {}
+    for mode in MODES:
+        row = []
+        for corner in CORNERS:
+            name = f"flat_{mode}_{corner}"
+            messages = sdc_messages(readback / f"{name}.log")
+            if messages:
+                failures.append(f"{name}: the timer said {len(messages)} things reading the SDC, first {messages[0]!r}")
+            registers = {}
+            worst, ports_timed, open_ports = timing_report(readback / f"{name}.txt", registers)
+            if mode == "func":
+                if set(registers) != set(CLOCKS):
+                    failures.append(f"{name}: no clock arrival at the port registers of {sorted(set(CLOCKS) - set(registers))}")
+                port_registers[corner] = registers
+            unconnected |= open_ports
+            if worst["setup"] is None:
+                failures.append(f"{name}: no path timed")
+            flat[(mode, corner)] = ports_timed
+            row.append(f"{corner} {worst['setup']}, {worst['hold']}")
+        report.append(f"  {mode:6s} " + "   ".join(row))
+
+    report.append("Clock arrival at the registers on the port paths (functional), ps:")
+    for corner in CORNERS:
+        for clock, (count, least, mean, most) in sorted(port_registers.get(corner, {}).items()):
+            reference = times[(corner, clock)]
+            report.append(f"  {corner} {clock:9s} {count:5d} registers  {least:6.1f} to {most:6.1f}, mean {mean:6.1f}, "
+                          f"skew {most - least:5.1f}, at most {max(most - reference, reference - least):5.1f} "
+                          f"from the mean of all registers")
+
+    # Liberty views against the flat tile
+    check_liberty(views, ports, failures)
+    excepted = set((readback / "rp_tile_chip_exceptions.txt").read_text().split())
+    report.append(f"Liberty in the wrapper against the flat netlist, functional SDC, port slack "
+                  f"Liberty less flat in ps ({len(excepted)} ports under an exception and "
+                  f"{len(unconnected)} that connect to nothing left out):")
+    for corner in CORNERS:
+        name = f"wrapper_{corner}"
+        messages = sdc_messages(readback / f"{name}.log")
+        if messages:
+            failures.append(f"{name}: the timer said {len(messages)} things reading the SDC, first {messages[0]!r}")
+        _, wrapped, _ = timing_report(readback / f"{name}.txt")
+        missing = sorted(set(flat[("func", corner)]) - set(wrapped))
+        if missing:
+            failures.append(f"{name}: ports {missing[:3]} not in the wrapper")
+        differences, one_sided = compare_arcs(flat[("func", corner)], wrapped, excepted)
+        for port, kind, flat_value, wrapped_value in one_sided[:5]:
+            what = "no arc in the Liberty" if wrapped_value is None else "an arc the flat tile does not time"
+            failures.append(f"{name}: {port} {kind} has {what} (flat {flat_value}, Liberty {wrapped_value})")
+        if len(one_sided) > 5:
+            failures.append(f"{name}: {len(one_sided) - 5} more ports with an arc on one side only")
+        for kind in ("setup", "hold"):
+            values = [item for item in differences if item[2] == kind]
+            if not values:
+                failures.append(f"{name}: no {kind} slack to compare")
+                continue
+            worst = max(values, key=lambda item: abs(item[0]))
+            mean = sum(item[0] for item in values) / len(values)
+            highest = max(values)
+            report.append(f"  {corner} {kind:5s} {len(values):4d} ports, mean {mean:+6.2f}, "
+                          f"largest {worst[0]:+6.2f} at {worst[1]}, highest {highest[0]:+6.2f} at {highest[1]}")
+            beyond = [item for item in values if not -ARC_PESSIMISM <= item[0] <= ARC_OPTIMISM]
+            if beyond:
+                failures.append(f"{name}: {len(beyond)} {kind} slacks of the Liberty lie outside "
+                                f"{-ARC_PESSIMISM:+g} to {ARC_OPTIMISM:+g} ps of the flat ones, "
+                                f"largest {worst[0]:+.2f} at {worst[1]}")
+    return report, failures
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    views, def_path = Path(sys.argv[1]), Path(sys.argv[2])
+    views, work, lyt = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     try:
-        check_views(views, def_path)
+        report, failures = check_views(views, work, lyt)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL check_views: {error}")
+        return 1
+    lines = [f"{CELL} views in {views}", ""] + report
+    if failures:
+        lines += [""] + [f"FAIL {failure}" for failure in failures]
+    fresh = work / "readback.rpt.new"
+    fresh.write_text("\n".join(lines) + "\n")
+    fresh.replace(work / "readback.rpt")
+    print("\n".join(lines))
+    if failures:
+        print(f"FAIL check_views: {len(failures)} faults")
         return 1
     print("PASS check_views")
     return 0
