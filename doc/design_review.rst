@@ -12,12 +12,21 @@ The bucket engine's RTL then changed the plan's slot mapping and window, and
 that change (ER-1) was reviewed against the plan in the same way, which found
 ER-2 to ER-4.
 
-Tests named ``+test=NAME`` are testbench runs. The protocol model is the model
-check of the bucket protocol described in the *Bucket engine* document.
+The last column names what covers each case as built. A name in code font,
+such as ``collisions``, is a run of the tile's testbench (``+test=collisions``).
+The sign-off command's bench check runs all twelve on the RTL, and its gatesim
+check runs them on the synthesized and routed netlists. A planted fault is a
+patch in ``tests/faults/`` listed in the fault list of the sign-off
+configuration. Sign-off applies it to a copy of the project and passes only if
+the named run then fails. The protocol models are the two Murphi models of the
+*Bucket engine* document (``make model``, outside CI and sign-off), and the unit
+testbenches are those in ``tests/unit/``, also outside CI and sign-off. A figure
+with a run name comes from that run in runs/README.rst. Where the coverage is
+partial, the row says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 8 30 20
+   :widths: 7 27 7 25 34
 
    * - Case
      - Failing case
@@ -34,7 +43,14 @@ check of the bucket protocol described in the *Bucket engine* document.
      - The reader starts a fill only when none of its rows is in a lane queue
        or write register. The end-of-batch flush waits until the input
        register, search pipeline and lane queues are empty.
-     - Protocol model (ownership), ``collisions``, ``end_of_batch``
+     - Protocol models (ownership), with their mutant that starts a fill
+       without the in-flight compare. ``collisions`` sends bucket 7's 16th row
+       on lane 3 behind that lane's row for bank 4, on which the lanes collide
+       for eight beats, and then four one-beat batches. ``end_of_batch`` sends
+       a batch of one empty ``tlast`` beat and one of a single row. Planted
+       fault ``reader_ignores_rows_in_flight``, caught by ``collisions`` in run
+       SO3. Partial: the wait for an empty input register, pipeline and lane
+       queues before the end-of-batch flush has no planted fault of its own.
    * - DR-2
      - A beat of bucket 0x07 leaves and its free is announced while the row
        for the next fill's slot 0 is assigned from the old count. The row is
@@ -43,7 +59,13 @@ check of the bucket protocol described in the *Bucket engine* document.
      - serious
      - Assignment counts a free of the same cycle, and a free announcement
        also matches queue entries written in that cycle.
-     - Protocol model (deadlock), ``backpressure``
+     - Protocol models (deadlock), with their mutants that decide eligibility
+       when the counts are read and that drop the bypass on the count read.
+       ``backpressure`` sends 200 beats of four rows of bucket 9 with
+       ``m_axis_tready`` high 25% of the time, then 100 beats of buckets 9 and
+       13 at 10%. Planted fault ``late_entry_misses_wakeup`` (no match of an
+       announcement with the entry written in its cycle), caught by
+       ``backpressure`` in run SO3, which timed out with 1,768 rows inside.
    * - DR-3
      - The pipeline holds with one row in a register file's data stage and the
        next in its address stage. The file reads the second row's address
@@ -51,7 +73,13 @@ check of the bucket protocol described in the *Bucket engine* document.
      - serious
      - While the pipeline holds, each register file reads the address of the
        row in its own data stage.
-     - ``stalls``
+     - ``stalls`` makes the pipeline hold behind a full bucket 16 times, at a
+       point that moves from trial to trial, with rows of random paths back to
+       back, then 500 beats under random back-pressure. Every row is checked
+       bucket by bucket. Planted fault ``level6_rereads_address_stage``, caught
+       by ``stalls`` in run SO3. Partial: sign-off plants the fault at level 6
+       only. The same fault at levels 5, 6 and 7 of each lane was caught by
+       ``stalls`` in scratch copies of the RTL (runs/README.rst, Mutants).
    * - DR-4
      - A lane that learns of its grant only from the registered grant requests
        the same row twice, and peak falls to 0.5. A lane that moves on without
@@ -60,14 +88,22 @@ check of the bucket protocol described in the *Bucket engine* document.
      - The grant returns to the lane in the cycle it is decided. The granted
        row moves into a lane write register, which the registered grant
        selects.
-     - ``peak``, and the scoreboard of every run
+     - ``peak`` sends 960 beats whose four rows go to four different banks,
+       and measured 1.000 rows per lane per cycle in run SO3 (sign-off goal at
+       least 1). The scoreboard of every run checks each row's data, bucket
+       and order at the output, so a wrong row written by the select fails any
+       run.
    * - DR-5
      - With three lanes, row 3 of a full beat has no lane and is lost.
      - minor
      - A gearbox hands out ``LANES`` rows a cycle in arrival order, and
        ``tlast`` acts after it drains.
-     - First synthesis cell count at 2, 3 and 4 lanes, and ``workload`` at
-       the chosen value
+     - Run S1 synthesized 2, 3 and 4 lanes (52,845, 67,189 and 81,455 cells),
+       and the tile is built with 4, so its gearbox is never used. Not covered
+       in sign-off: the tile's testbench cannot change ``LANES``, so no run
+       exercises the gearbox. Only the search-path unit testbench
+       (``tests/unit/search_run.sh``) runs it, and it passes on the frozen RTL
+       at 3 and 2 lanes (seed 1), with a peak of 1.000 rows per lane per cycle.
    * - DR-6
      - The core is reset while beat 2 of bucket 9 waits under back-pressure.
        The gated output register never sees the synchronous reset, so
@@ -77,7 +113,14 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Every clock-gate enable includes the domain's reset. The first beat
        after every core reset is a reset marker, and a sticky status bit
        records the reset.
-     - ``core_reset``
+     - ``core_reset`` asserts ``rst_n`` for six cycles while a beat waits
+       with ``m_axis_tready`` low, offers a beat and raises ``m_axis_tready``
+       in the first cycle after the reset, checks ``tvalid`` low in reset, the
+       marker and the sticky bit, and then resets the core again for four and
+       five cycles with the output running and during the flush. Planted
+       fault ``output_gate_without_reset``, caught by ``core_reset`` in run
+       SO3. The four-state reset check (project's own check, run SO3's
+       checkout) finds no unknown control output after either reset.
    * - DR-7
      - A request spread over several ring words is cut by a ring reset, and
        the next node takes a data word as a header, a request that nobody
@@ -85,7 +128,13 @@ check of the bucket protocol described in the *Bucket engine* document.
      - serious
      - One 96-bit flit carries a whole request or response. A node in reset
        takes and forwards nothing, and the master sends again.
-     - ``ring_reset``
+     - ``ring_reset`` asserts ``ring_rst_n`` for four ring cycles while the
+       input streams and requests for this and other tiles pass on the ring.
+       The bench checks that the node forwards nothing in reset, that
+       passing flits come out unchanged, that dropped requests are answered
+       when sent again, and that a request in the first ring cycle after the
+       reset is answered. Planted fault ``ring_node_runs_in_reset``, caught by
+       ``ring_reset`` in run SO3.
    * - DR-8
      - ``enable`` is cleared, or the ring is reset, in the middle of a batch. The
        core acknowledges once the search pipeline is empty, and new splitters
@@ -95,7 +144,16 @@ check of the bucket protocol described in the *Bucket engine* document.
      - The acknowledge needs no batch open, a started batch runs to its
        ``tlast``, and the ring accepts a write only on an acknowledge that it
        has seen fall and rise since ``enable`` was last set.
-     - ``ring_config``, ``review_cases``
+     - ``ring_config`` writes splitters during an open batch, after
+       ``enable`` is cleared while the batch is still open, just after
+       ``enable`` is set, and with ``enable`` set for one ring cycle, each
+       expecting REFUSED, and the scoreboard then checks the buckets against
+       the unchanged splitters. ``review_cases`` runs the cases of SR-1.
+       Planted fault ``quiesce_ignores_open_batch``, caught by
+       ``review_cases`` in run SO3 (see below). Partial: no run writes a
+       splitter after a ring reset in the middle of a batch. ``ring_reset``
+       checks only that the open batch runs to its end and that no new batch
+       starts.
    * - DR-9
      - A reset of one domain in the middle of a flop splitter write or a
        snapshot leaves the other side with a request that nobody sent.
@@ -103,7 +161,14 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Four-phase handshakes with request and acknowledge reset to 0 on both
        sides, so no reset creates a request. A request still high after a
        core reset is acted on again.
-     - ``handshake_resets``
+     - ``handshake_resets`` cuts a flop splitter write by a core reset at six
+       points and by a ring reset at five, and a snapshot by a core reset at
+       five points and by a ring reset at four, and then checks the splitters
+       through the buckets or reads the counters. Planted fault
+       ``snapshot_handshake_keeps_core_state``, caught by
+       ``handshake_resets`` in run SO3. Partial: no sign-off run cuts the third
+       handshake, the clear of ``core_reset``, with a reset, and only the
+       snapshot handshake has a planted fault.
    * - DR-10
      - 16 x 128 read bits back to a central window, the output bus and the
        lane rows come to about 3,200 wires across the bank field, where only
@@ -111,7 +176,13 @@ check of the bucket protocol described in the *Bucket engine* document.
      - serious
      - Window and output stage at the east edge, read data muxed group by
        group in the channels, and a horizontal channel between the bank rows.
-     - First global route congestion map
+     - Global-route overflow of each layout run (routing record): 3,505
+       tracks at run T0, 2,584 of them on M6 over the banks, and none from run
+       F6 on. Run SO3's routing check found no open net, short or router
+       violation. Partial: the congestion map itself was not kept, and the
+       overflow places were read from the congestion reports. The first
+       routes had about 1,500 nets crossing a bank row on M6, more than the
+       plan's count (specification, Tracks over the bank field).
    * - DR-11
      - The bank field takes about 190 um of the 300 um core width. West of it,
        about 110 x 200 um must hold 18,000 to 20,000 um\ :sup:`2` of lanes,
@@ -121,7 +192,14 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Arbiters, selects and read muxes in the group channels, window and
        output stage in an east strip, and the outline derived again at 63%
        from the first synthesis.
-     - Density map and local utilization of the first placed run
+     - Density map of the first placed run (placement record): the lanes fill
+       the west at 50 to 70%, and slot assignment spreads into the bank
+       field's channels. In run SO3's layout 89% of the bank selects' cells
+       lie in the group channels, while the arbiter, one instance for all
+       banks, lies 78% in the horizontal channel (specification, Regions).
+       Sign-off placement check of run SO3: legal, every cell near a tap, core
+       70.3% full. Partial: the arbiters do not sit in the group channels as
+       the fix planned.
    * - DR-12
      - A stand-in for the single-cycle bucket table came to about 22,000
        cells and missed the 689.6 ps period by 2 ps before any wiring.
@@ -129,8 +207,10 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Slot assignment takes two cycles (read, then update with a forward).
        The budget allows 22,000 cells and a total near 95,000, and ``LANES``
        is chosen from the first synthesis.
-     - First synthesis cell count per unit, and placed timing of slot
-       assignment at the slow corner
+     - Cell count per unit in run S1 (slot assignment 21,031 cells) and in
+       run SO3's synthesis (21,760, against 22,000). Sign-off slack of run SO3
+       at SS, +1.1 ps at worst, on a path outside slot assignment. Partial:
+       the unit's own worst slack after placement is not reported.
    * - DR-13
      - With the macros clocked 40 ps early, the flops keep only 20 ps of the
        60 ps skew, and hold on the register-to-macro pins is still near zero
@@ -141,8 +221,12 @@ check of the bucket protocol described in the *Bucket engine* document.
        because asking it for early macros pushed the flops past 380 ps, and
        repair puts hold buffers on the macro inputs. The macros arrive 4 to
        5 ps after the flops' mean.
-     - The project's clock report at SS, TT and FF (skew 36.8 ps, insertion
-       304 ps at SS), and hold at FF in sign-off (+9.4 ps)
+     - The project's clock report on run SO3's layout at SS, TT and FF (clk
+       skew 36.8, 34.1 and 33.6 ps, insertion 304.1 ps at SS), sign-off's
+       clock check of run SO3 (skew 36.8 ps, port registers within 20.5 ps of
+       the mean), and sign-off hold slack at FF in run SO3 (+9.4 ps). Hold on
+       the macro pins rests on their typical-only views, so it is an
+       estimate. DR-13 outcome: figures from runs/paths.rst
    * - DR-14
      - The end-of-batch flush sends about 576 beats with the input closed, so
        a batch of 4,096 rows reaches only about 0.57 rows per lane per cycle.
@@ -150,7 +234,9 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Sustained throughput is defined over a batch of 65,536 rows with evenly
        spread keys, flush included (about 0.82 estimated). A window of eight
        beats or an overlapped flush are the remedies if the RTL misses 0.8.
-     - ``workload``
+     - ``workload`` sends 65,536 rows with keys spread evenly and counts from
+       the first beat taken to the end beat, flush included. Run SO3 measured
+       0.8203 (sign-off goal at least 0.8). It is one run of one seed.
    * - SR-1
      - A batch opens with four beats whose 16 keys fall in bucket 5. The fill
        leaves, upstream pauses without ``tlast`` and software clears
@@ -161,7 +247,12 @@ check of the bucket protocol described in the *Bucket engine* document.
      - serious
      - A ``batch_open`` flop. The acknowledge needs ``enable_core``,
        ``batch_open`` and the ``s_axis_tready`` flop all low.
-     - ``review_cases``, ``ring_config``
+     - ``review_cases`` closes the input after all 16 rows of a batch's bucket
+       5 have left and expects STATUS to show no acknowledge and eight
+       splitter writes to be REFUSED, then offers a first beat at eight points
+       around the cycle in which the core first sees ``enable`` low.
+       ``ring_config`` writes splitters during a batch. Planted fault
+       ``quiesce_ignores_open_batch``, caught by ``review_cases`` in run SO3.
    * - SR-2
      - Bucket 7 holds 16 unread rows. Its next row reads the counts in cycle
        11, a beat leaves and frees slots 0 to 3 in that cycle, and the entry
@@ -170,7 +261,16 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Eligibility is decided in the cycle that writes the queue entry, from
        the freed count at that time plus any slot freed in that cycle, and
        again after a stall. The protocol's pipeline model includes that stall.
-     - Protocol model (pipeline), ``review_cases``
+     - Pipeline model, with its mutants that drop the bypass on the count read
+       and that let a held row miss an announcement. ``review_cases`` sends
+       bucket 7's 17th row while its full fill waits behind a fill of bucket
+       0x27, and opens the output 0 to 24 cycles later, so that the slot is
+       freed at each step of the row's way through slot assignment. It then
+       sends six rows of bucket 7 on one lane, for each lane, while the output
+       holds the fill in the window. Partial: sign-off plants no fault for
+       this case. The fault planted for DR-2 removes part of this fix and is
+       run against ``backpressure`` only. The unit testbench's ``bypass`` and
+       ``snoop`` mutants cover it outside sign-off.
    * - SR-3
      - After a core reset, upstream resumes the cut batch, and the tile takes
        its remainder as a new batch and sends it out as a complete one.
@@ -178,7 +278,11 @@ check of the bucket protocol described in the *Bucket engine* document.
      - After a core reset the tile starts no batch until the ring master
        clears the sticky ``core_reset`` bit, which it does only once upstream
        is back at a batch boundary.
-     - ``core_reset``, ``review_cases``
+     - ``core_reset`` offers a beat right after a mid-traffic reset and fails
+       if a batch starts before ``core_reset`` is cleared. ``review_cases``
+       resumes a batch cut by a reset and checks that nothing is taken for 300
+       cycles. Planted fault ``core_reset_flag_not_set``, caught by
+       ``core_reset`` in run SO3.
    * - ER-1
      - The change itself. With the plan's mapping (slot j of bucket b in group
        b[1:0]) the four beats of a fill share four banks, and a window of four
@@ -188,8 +292,10 @@ check of the bucket protocol described in the *Bucket engine* document.
      - Beat k of bucket b lies in group (b + k) mod 4, with a window of eight
        beats, a pending list of 32 fills and a request register in each lane.
        Reviewed against the plan, with the findings ER-2 to ER-4.
-     - ``workload``, ``peak``, ``latency``, the unit testbench and the
-       protocol models
+     - ``workload`` (0.8203), ``peak`` (1.000) and ``latency`` (15 cycles)
+       in run SO3, the unit testbench of the bucket engine at 4, 3 and 2 lanes
+       (*Bucket engine* document, Measured results), and the pipeline model,
+       which places beat k of bucket b in group b + k.
    * - ER-2
      - ``m_axis_tready`` arrives 345 ps into the cycle. Through the output
        register's take and pop it reached the output register's clock gate
@@ -203,8 +309,12 @@ check of the bucket protocol described in the *Bucket engine* document.
        path. The 15 announcement bits load on every complete head beat, and
        only ``announce_valid`` follows the pop. No other gate enable in the
        engine depends on a port.
-     - Placed timing after the clock tree at SS, ``backpressure``, and the
-       unit testbench's hold check with its mutant ``hold``
+     - Sign-off slack of run SO3: the tile's worst setup path at SS is this
+       port path, from ``m_axis_tready`` to the output register's
+       ``keep[32]`` with no gate on it, at +1.1 ps. Every run checks that a
+       beat under back-pressure holds, and ``backpressure`` holds the output
+       for 2,500 cycles. The unit testbench's mutant ``hold`` fails that
+       check. Partial: the path has 1.1 ps of slack at SS.
    * - ER-3
      - Neither protocol model wrapped its counts (batches of at most 8 and 6
        rows, counts modulo 8). The bound of lanes times queue depth, count
@@ -214,8 +324,12 @@ check of the bucket protocol described in the *Bucket engine* document.
      - A one-bucket configuration of each model (16 and 9 rows, output held)
        in which the counts wrap, and a mutant with the queue one entry too
        deep that each must report.
-     - Protocol models with one bucket and their mutants, and the unit
-       testbench's mutant ``depth``
+     - Protocol models with one bucket, in which the counts wrap (no error).
+       The pipeline model with one bucket reports the queue one entry too
+       deep, and so does the unit testbench's mutant ``depth``. Partial: the
+       message model with one bucket did not report the deeper queue within
+       the five-minute limit, so that fault rests on the pipeline model and
+       the unit testbench.
    * - ER-4
      - The specification still gave the plan's slot mapping (slot 9 of 0x2D in
        bank 5), at most two pending fills instead of a list of 32, a window of
@@ -225,16 +339,15 @@ check of the bucket protocol described in the *Bucket engine* document.
      - The specification's slot assignment, lane queues, flush reader,
        throughput and bank field track sections follow the RTL and the
        measured figures.
-     - Reading of the specification against the *Bucket engine* document
+     - No run or check covers it. It rests on reading the specification
+       against the *Bucket engine* document.
 
-The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have a planted fault in
-the fault list of the sign-off configuration. A fault is a small change to
-the RTL that plants the failing case, applied only to a copy of the project,
-and sign-off checks that the named run fails with it. The runs that catch
-them are ``collisions`` for
-DR-1, ``backpressure`` for DR-2, ``stalls`` for DR-3 (planted at level 6),
-``core_reset`` for DR-6 and SR-3, ``ring_reset`` for DR-7,
-``review_cases`` for DR-8 and ``handshake_resets`` for DR-9. The DR-8 fault,
-an acknowledge that ignores ``batch_open``, passes ``ring_config``, because
-that run's splitter writes inside a batch arrive while the input is still
-open and the ``s_axis_tready`` flop alone holds the acknowledge low.
+The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have one planted fault,
+eight in all. The runs that must catch them are ``collisions`` for DR-1,
+``backpressure`` for DR-2, ``stalls`` for DR-3, ``core_reset`` for DR-6 and
+SR-3, ``ring_reset`` for DR-7, ``review_cases`` for DR-8 and
+``handshake_resets`` for DR-9. Run SO3 planted all eight, and each failed its
+run. Sign-off runs a fault against its named run only. The DR-8 fault, an
+acknowledge that ignores ``batch_open``, passes ``ring_config``, because that
+run's splitter writes inside a batch arrive while the input is still open and
+the ``s_axis_tready`` flop alone holds the acknowledge low.

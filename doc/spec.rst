@@ -26,10 +26,16 @@ registers and their rules are specified in the *rp_tile interface* document,
 and we do not repeat them here.
 
 The tile is one flat block on ASAP7 with a seven-layer metal stack (M1 to M7),
-clocked at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C). It holds about
-25,000 flops, 16 banks and 12 register files, and we expect about 80,000 to
-95,000 cells. No synthesis, placement or simulation of the design has been run
-yet, so every size, delay and power figure below is an estimate.
+clocked at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C). It holds 16 banks,
+12 register files and 28,570 flops after synthesis. The layout flow removes
+the 30 whose outputs nothing reads (the batch-end flag's ten pipeline stages in
+lanes 1 to 3, where only lane 0's copy is used), and keeps 28,540 as scan
+flops. The frozen RTL synthesizes to 82,167 standard
+cells, and the routed layout of run SO3, which passed the whole sign-off, holds
+107,004. Measured figures below name the run that gave them, and
+runs/README.rst lists the runs. A figure that rests on the SRAM macros'
+typical-only timing views (every path into or out of a macro) or on the
+assumed macro powers (power and IR drop) is an estimate and is marked as one.
 
 
 Modules
@@ -303,36 +309,39 @@ engine* document). Measured on the RTL at ``LANES`` = 4:
 
    * - Figure
      - Unit testbench
-     - Tile testbench
+     - Tile testbench, run SO3
      - Goal
    * - Peak, rows per lane per cycle
      - 1.000
-     - 1.000
+     - 1.000 (``peak``)
      - 1.0
    * - Latency, beat taken to bank write, no contention
      - 15 cycles
-     - 15 cycles
+     - 15 cycles (``latency``)
      - at most 16
    * - Reader delay D, last bank write to ``m_axis_tvalid``
      - 6 cycles
-     - 6 cycles
+     - not measured, D taken from the unit testbench
      -
    * - Sustained, 65,536 rows, flush included
      - 0.822
-     - 0.820
+     - 0.8203 (``workload``, 19,974 cycles)
      - at least 0.8
 
-The unit testbench counts from the lane outputs and was run with three seeds,
-and the tile's testbench measures at the ports. Its latency is the end-to-end
-figure less D.
+The unit testbench counts from the lane outputs and was run with three seeds
+(*Bucket engine* document, Measured results). The tile's testbench measures at
+the ports, in the sign-off command's bench check of run SO3. The bank write
+cannot be seen there, so its latency is the end-to-end figure less the D that
+the unit testbench measured.
 
-These remedies cost cells. In the first synthesis at ``LANES`` = 4, the bucket
-engine took about 47,300 of the tile's 81,455 cells, against the 39,500 that
-the cell budget below gives its units, and about 52,800 when it was
-synthesized alone with its own port buffers. The window of eight beats alone
-holds 4,096 data flops. With the output register's load mux, which keeps
-``m_axis_tready`` out of every clock-gate enable, the tile synthesizes to
-82,195 cells, of which the engine takes about 48,000.
+These remedies cost cells. In the first synthesis at ``LANES`` = 4 (run S1),
+the bucket engine took about 47,300 of the tile's 81,455 cells, against the
+39,500 that the cell budget below gives its units, and about 52,800 when it
+was synthesized alone with its own port buffers. The window of eight beats
+alone holds 4,096 data flops. With the output register's load mux, which keeps
+``m_axis_tready`` out of every clock-gate enable, the frozen RTL synthesizes to
+82,195 cells with each of the 28 macros counted as one, of which the engine
+takes about 48,000 (run SO3's synthesis).
 
 The batch size matters. A batch of 4,096 rows would take about 1,219 + 576
 cycles and reach only about 0.57, which is why the figure is defined over a
@@ -407,9 +416,11 @@ Configuration
 Parameter
 ---------
 
-``LANES`` (2 to 4, 4 planned) is the only parameter. It is set after the first
-synthesis to whichever of 2, 3 and 4 comes nearest 80,000 cells, so the
-gearbox must work at 2 and 3.
+``LANES`` (2 to 4) is the only parameter. It was set after the trial
+synthesis to whichever of 2, 3 and 4 came nearest 80,000 cells. Run S1 gave
+52,845, 67,189 and 81,455 cells, so the tile is built with four lanes. The
+gearbox must still work at 2 and 3. The tile's testbench runs at four lanes
+only, so the gearbox is exercised by the unit testbenches alone.
 
 Splitters and batches
 ---------------------
@@ -448,23 +459,24 @@ Scan
 ====
 
 The design is fully scanned. Every flop becomes a scan flop, and the chains
-hold at most 2,000 flops each and do not mix clocks. Chains 0 to 15 hold the
-flops on ``clk``, about 23,900 or 1,500 a chain, and chain 16 the flops on
-``ring_clk``, about 1,300. The chains are stitched by location after a first
-global placement, and a chain never ends on the first stage of a
+hold at most 2,000 flops each and do not mix clocks. In run SO3's layout
+chains 0 to 15 hold the 28,259 flops on ``clk``, 1,754 to 1,767 a chain, and
+chain 16 the 281 flops on ``ring_clk``. The chains are stitched by location
+after a first global placement, and a chain never ends on the first stage of a
 synchronizer. Until they are stitched, ``scan_out`` is tied low in the RTL.
 Clock gates take ``scan_en`` on their test input. The SRAMs and register files
-are not scanned.
+are not scanned. The project's scan shift simulation of run SO3's routed
+netlist shifted a walking bit through all 17 chains without an error.
 
 
 Cell budget
 ===========
 
-The budget below is for ``LANES`` = 4, before repair, with every flop counted
-as a scan flop. For the area we take 0.365 um\ :sup:`2` for a scan flop (``SDFHx1``, 1.35 by 0.27
-um) and 0.075 um\ :sup:`2` on average for every other cell, since the common
-two- and three-input gates of the library measure 0.06 to 0.13
-um\ :sup:`2`.
+The plan's budget below is for ``LANES`` = 4, before repair, with every flop
+counted as a scan flop. For the area we take 0.365 um\ :sup:`2` for a scan
+flop (``SDFHx1``, 1.35 by 0.27 um) and 0.075 um\ :sup:`2` on average for every
+other cell, since the common two- and three-input gates of the library measure
+0.06 to 0.13 um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +527,63 @@ um\ :sup:`2`.
      - about 72,000
      - about 13,050
 
-Slot assignment is the largest and least certain item. Its count comes from a
-stand-in for the bucket table, not from this RTL. Buffering, hold fixing and
-repair may bring the total near 95,000 cells and about 15,000 um\ :sup:`2`.
-At most 28% of the cells may be SLVT, and LVT is not restricted.
+Slot assignment was the largest and least certain item, because its count
+came from a stand-in for the bucket table. Synthesis of the frozen RTL (run
+SO3's synthesis) gave the counts below, with each macro counted as one cell.
+Slot assignment came in under its budget, and the flush reader and output
+stage took nearly twice theirs, mostly for the window of eight beats. The 306
+clock gates are counted in their units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Flops
+     - Cells
+     - Budget (cells)
+   * - Search lanes with their splitter flops and 12 register files
+     - 13,348
+     - 29,021
+     - 27,100
+   * - Input stage
+     - 1,038
+     - 2,635
+     - 1,000
+   * - Slot assignment
+     - 3,980
+     - 21,760
+     - 22,000
+   * - Lane queues and write registers
+     - 3,492
+     - 7,367
+     - 5,000
+   * - Arbiter and bank selects with the 16 banks
+     - 272
+     - 6,317
+     - 6,000
+   * - Flush reader, window and output stage
+     - 5,583
+     - 12,570
+     - 6,500
+   * - Ring, configuration, counters, reset synchronizers and ports
+     - 857
+     - 2,521
+     - 3,000
+   * - Bucket engine's own wiring
+     -
+     - 4
+     -
+   * - Total
+     - 28,570
+     - 82,195
+     - about 72,000
+
+The cells take 13,854 um\ :sup:`2` after synthesis against the budget's 13,050.
+Scan flops, the clock tree, buffering and hold repair bring run SO3's routed
+layout to 107,004 cells and 18,298 um\ :sup:`2`. At most 28% of the cells may
+be SLVT, and LVT is not restricted. SLVT cells are 2.6% of the synthesized
+cells and 8.1% of the routed ones (run SO3).
 
 
 Floorplan
@@ -530,8 +595,8 @@ Outline
 The core is a rectangle 1.5 wide by 1 high at 63% starting utilization, where
 utilization counts the macros and the synthesized cells together over the core
 area. The outline was fixed at RTL freeze from the synthesis of the frozen RTL
-(``LANES`` = 4, 82,195 cells), and the floorplan script now places exactly this
-outline.
+(``LANES`` = 4, 82,167 cells and 28 macros), and the floorplan script now
+places exactly this outline.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +610,7 @@ outline.
      - 1,873
    * - 4 register files ``fakeregfile_128x64``, 8.36 x 33.6 um each
      - 1,124
-   * - Cells after synthesis of the frozen RTL
+   * - Cells after synthesis of the frozen RTL (run SO3)
      - 13,854
    * - Total
      - 39,322
@@ -573,9 +638,9 @@ is the outline below.
    * - Utilization at the start of placement
      - 62.7%
 
-Scan flops, the clock tree, buffering and hold repair then raise the cell area,
-so the routed layout is denser than this (runs/README.rst gives the figures of
-each run).
+Scan flops, the clock tree, buffering and hold repair then raise the cell area.
+In run SO3's routed layout the cells take 18,298 um\ :sup:`2`, and with the
+macros' 25,468 um\ :sup:`2` the core is 70.3% full.
 
 Regions
 -------
@@ -612,7 +677,7 @@ The bank field
 Each group of four banks is a block of two columns by two rows. The left column
 is mirrored (MY), so the pins of both columns, on their M4 left edges in R0,
 face a common vertical channel between them. That channel holds the group's
-arbiters, write and address selects and its part of the read mux. Groups abut
+write and address selects and its part of the read mux. Groups abut
 with their pinless edges. A channel must be at least 14 um wide, because
 narrower rows beside a macro get no tap cells. So the field is 8 x 16.72 +
 4 x 14 = 189.8 um wide. The two bank rows take 168 um of the 202 um height. The
@@ -650,15 +715,27 @@ not block the channels, so global placement may spread the logic next to the
 bank field into the west end of the horizontal channel. The first placed run's
 density map decided that the outline needed no more width at RTL freeze.
 
+The placer filled the regions differently from this plan. In run SO3's layout
+the bank field spans x = 96.0 to 294.4 um with group channels of 16.1 um and a
+horizontal channel of 35 um, so the west is about 92 um wide and the east strip
+about 19 um. Counted from the cell positions in its routed DEF, the lanes, the
+input stage and the ring sit in the west as planned, and 89% of the bank
+selects' cells lie in the group channels. Slot assignment and the lane queues
+did not fit beside the lanes. Of slot assignment's cells, 45% lie in the
+horizontal channel, 34% in the east strip and 19% in the group channels, and
+the lane queues split about evenly between the horizontal channel and the
+group channels. The arbiter is one instance for all 16 banks, and 78% of its
+cells lie in the horizontal channel near the middle of the field.
+
 Tracks over the bank field
 --------------------------
 
 Banks block M1 to M4, and M5 and M7 run north-south, so M6 is the only layer
 on which a wire crosses a bank column from west to east. The two bank rows are
 168 um high, which gives 2,625 M6 tracks at the 0.064 um pitch. With the grid
-at its ceiling of 30% of the tracks, 1,837 remain, and with the grid planned
-below (about 8%), about 2,400 remain. The wires that cross the field are
-these:
+at its ceiling of 30% of the tracks, 1,837 remain, and with the grid as built
+(14.2%, see Power grid), about 2,250 remain. The wires that cross the field
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -680,12 +757,22 @@ these:
    * - Total
      - about 1,320
 
-That is about 72% of the tracks left by a grid at its ceiling, and about 55%
-of those left by the planned grid. The horizontal channel adds about 700 M4
+That is about 72% of the tracks left by a grid at its ceiling, and about 59%
+of those left by the grid as built. The horizontal channel adds about 700 M4
 tracks and 530 M6 tracks, which we have not counted. A window in the middle of
 the tile would need all 16 x 128 read bits to cross as well, about 3,200 wires
 in all, which M6 cannot carry. That is why the read data is muxed in the group
 channels and the window sits at the east edge.
+
+The count above is low. In the first global route of the clocked design (run
+T0), 2,700 to 2,900 nets crossed the middle of the field, and about 1,500 of
+them lay wholly within one bank row's band, so they had to cross a bank on M6.
+The flush reader's read selects gather in the middle of the field, so all four
+groups' read data run to them. With the changes in the routing record (M6 and
+M7 keep no capacity back for the detailed router, a die margin of 16 rows, a
+site of padding beside every cell and soft blockages at the ends of the group
+channels), the global routes have had no overflow since run F6, and run SO3's
+layout routed with no open net and no router violation.
 
 Pins
 ----
@@ -720,11 +807,12 @@ flop and the wire to the pin.
 Clock tree
 ==========
 
-``clk`` enters at the north edge and reaches 28,259 flops (scan flops of the
-routed tile), the 16 bank ``clk`` pins and the 12 register file ``rclk`` pins.
-``ring_clk`` reaches 281 flops and the 12 ``wclk`` pins. Both trees must reach every flop and
-macro within 380 ps of insertion delay, with skew within 60 ps, because the
-neighbouring tiles exchange data with this tile without retiming.
+``clk`` enters at the north edge and reaches 28,259 flops (scan flops of run
+SO3's routed layout), the 16 bank ``clk`` pins and the 12 register file
+``rclk`` pins. ``ring_clk`` reaches 281 flops and the 12 ``wclk`` pins. Both
+trees must reach every flop and macro within 380 ps of insertion delay, with
+skew within 60 ps, because the neighbouring tiles exchange data with this tile
+without retiming.
 
 The plan was a buffered trunk from the north pin to each region with the stock
 tree builder below it, and the macros clocked about 25 ps ahead of the flops so
@@ -743,14 +831,17 @@ The tree is therefore built as follows:
   the platform's default estimate, and the router keeps clock nets on M4 to
   M7.
 * Clock gates are copied so that each copy drives fewer registers and gets the
-  clock later. The output stage's gate takes ``m_axis_tready``, which is due
-  345 ps after the registers' clock, and that path missed with one gate.
+  clock later. The output stage's gate took ``m_axis_tready``, which is due
+  345 ps after the registers' clock, and that path missed with one gate. The
+  306 gates of the synthesized netlist became 1,599 in run SO3's layout
+  (1,480 of the plain ``ICGx`` cells and 119 of the library's ``DC``
+  variants).
 * After the tree the constraints are read again with the tree built, so that
   port budgets count from the registers' mean arrival, and setup and hold are
   repaired. Hold buffers on the macro inputs come from that repair.
 
-The routed tile's figures, from the project's clock report on extracted wires,
-are in this table.
+The figures of run SO3's layout, from the project's clock report on extracted
+wires, are in this table.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +870,54 @@ are in this table.
 
 The macros arrive 4 to 5 ps after the flops' mean on ``clk`` and 7 to 8 ps
 after it on ``ring_clk``, not ahead of it as planned, and the flops spread over
-37 ps instead of 30. Both limits (380 ps and 60 ps) hold at every corner, and
-hold is met at the fast corner with the macros' derated window.
+37 ps instead of 30. Both limits (380 ps and 60 ps) hold at every corner.
+Sign-off's clock check in run SO3 agrees on the skew of ``clk`` (36.8 ps at
+SS), puts every port register within 20.5 ps of the mean arrival, and finds a
+clock slew of at most 26.3 ps. Hold is met at the fast corner, with 9.4 ps of
+slack at worst in run SO3. The paths that end at a macro are timed on its
+typical-only view with a 10% derate, so their slack is an estimate.
+
+
+Electrical limits
+=================
+
+The library limits slew (320 ps at SS) and each output's capacitance, but not
+fanout, so without a limit of our own a net could hang any number of loads on
+one driver as long as its slew stays under 320 ps. The registered bank grant
+feeds 128 data selects in each bank, and ``scan_en`` and the clock-gate
+enables reach thousands of pins, so we set a fanout limit of 30 in both modes'
+constraints and the layout flow repairs to it.
+
+The limit is derived from the drive of a mid-size buffer and a slew target of
+a third of the library's limit at SS, which leaves the other two thirds for
+the spread of a net's sinks and for the weaker drivers that synthesis maps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Slew limit at SS (Liberty ``max_transition``)
+     - 320 ps
+   * - Slew target, a third of it
+     - 107 ps
+   * - ``BUFx4f`` output slew at SS, 20 ps input slew
+     - 46 ps at 11.5 fF, 87 ps at 23.0 fF (3.5 ps/fF, 6 ps at no load)
+   * - Load that reaches the target
+     - (107 - 6) / 3.5 = 28.7 fF
+   * - Load of one sink
+     - 0.6 fF of input pin (0.35 to 1.0 fF for the common cells) and 2 um of
+       M2 or M3 at 0.173 fF/um, 0.95 fF
+   * - Fanout limit
+     - 28.7 / 0.95 = 30
+
+The flow's design repair buffers every net above the limit by location after
+placement, and again after the clock tree and global route. Clock nets stay
+below it through the tree builder's leaf clusters of at most 24 sinks. We
+duplicate no register for fanout: the worst paths of the routed layout
+(``runs/paths.rst``) show no buffer tree behind a high-fanout register that
+limits setup.
 
 
 Power grid
@@ -810,28 +947,31 @@ The grid uses the M1 and M2 rails and straps on M5, M6 and M7.
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - M7
    * - M7
      - vertical
-     - 0.288
+     - 0.544
      - 10.8
      - Block pins
 
 The tile is fed over its M7 straps, which are its supply pins, as in the chip's
-grid. The straps run over the full height of the tile. Over a register file at
-least one VDD and one VSS M5 strap cross it, since the file is 8.36 um wide and
-the pair pitch is 5.4 um.
+grid. The straps run over the full height of the tile. Over each macro a finer
+grid of M5 straps (0.12 um, a pair every 2.7 um) joins the macro's M4 supply
+pins to the M6 straps, so a register file, 8.36 um wide, is crossed by at least
+three pairs.
 
 Track share
 -----------
 
-A pair of 0.288 um straps with 0.096 um between them, plus the 0.072 um
-spacing that wide M6 and M7 wires need on either side, blocks about 14 of the
-169 tracks in each 10.8 um. That is about 8% of the M6 and M7 tracks, against
-the limit of 30% over the standard-cell rows. We keep most of the tracks for
-signals, because the bank field depends on M6, and the IR estimate below shows
-that the grid has ample margin.
+A strap blocks every track whose narrowest wire would come closer to it than
+the layer's spacing. On M6 a 0.288 um strap blocks 6 of the 84 tracks in each
+5.4 um, 12 for the pair, and on M7 a 0.544 um strap blocks 10 of the 169 tracks
+in each 10.8 um, 20 for the pair. That is 14.2% of the M6 tracks and 11.9% of
+the M7 tracks (7.1% on M5), against the limit of 30% over the standard-cell
+rows, as the floorplan stage of run SO3 reported them. We keep most of the
+tracks for signals, because the bank field depends on M6. The drop measured
+below leaves little room to thin the grid further.
 
 IR drop
 -------
@@ -841,12 +981,13 @@ typical corner's 0.70 V. The chip's grid and the tile's drops add, so the tile
 takes 1% (7 mV) from its M7 pins to any cell or macro pin and leaves 2% to the
 chip's grid.
 
-For the load we take 1.5 mW for each bank and 0.5 mW for each register file,
-30 mW in all, and about 25 mW for the cells (an estimate until the workload run
-gives the figure), so about 55 mW or 79 mA. We use the kit's sheet resistances
+Before layout we estimated the drop by hand. For the load we took 1.5 mW for
+each bank and 0.5 mW for each register file, 30 mW in all, and about 25 mW for
+the cells, so about 55 mW or 79 mA. We used the kit's sheet resistances
 (0.46, 0.38 and 0.40 ohm per square on M5, M6 and M7) and cut resistances
-(8.2 to 17.2 ohm). Each strap is treated as fed at both ends by the layer above
-and loaded evenly, and the M7 pins as ideal.
+(8.2 to 17.2 ohm). Each strap was treated as fed at both ends by the layer
+above and loaded evenly, and the M7 pins as ideal. The hand estimate assumed
+the planned grid, with M6 pairs every 10.8 um and M7 straps 0.288 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -877,10 +1018,20 @@ and loaded evenly, and the M7 pins as ideal.
      - 1.3
      - 2.6
 
-For the dense cells we take twice the mean current density of the cells,
+For the dense cells we took twice the mean current density of the cells,
 2.0 uA/um\ :sup:`2`. The register file, at 0.5 mW over 234 um\ :sup:`2`, is
-the densest load. The worst case, about 2.6 mV or 0.4%, is well inside the
-tile's 1%. The static IR analysis in sign-off replaces this estimate.
+the densest load, and the hand estimate's worst case was about 2.6 mV or 0.4%.
+
+Sign-off's static IR analysis in run SO3 found more than twice that, because
+the load is nearly four times larger. The workload run draws 205.5 mW at the
+typical corner, of which 146.7 mW is in the macros (what their Liberty views
+give plus the assumed 30 mW) and 58.8 mW in the cells. With each rail fed over
+its 29 M7 pin shapes, the worst drop is 6.47 mV (0.92%) on VDD and 6.34 mV
+(0.91%) on VSS, both at lane 3's level 6 register file. That is inside the
+limit of 3% and inside the tile's 1%, with 0.5 mV to spare. Both the power and
+the drop are estimates, because the macros' power rests on their typical-only
+views and the assumed figures. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 
 Technology
@@ -899,6 +1050,50 @@ Verification
 
 The bucket protocol keeps each bucket's rows in arrival order while rows are
 written and read out of order, so it is model-checked before its RTL is
-written, as the *Bucket engine* document describes. A reference model gives
-the expected output of every testbench run, and the self-checking testbench is
-written from the interface document. None of these has been run yet.
+written, as the *Bucket engine* document describes. The two models found no
+error in the design, and each fault planted in them was reported. A reference
+model gives the expected output of every testbench run, and the self-checking
+testbench is written from the interface document. The *Design review* document
+names the testbench run, planted fault or check that covers each case of the
+review.
+
+The whole sign-off run SO3 judged the routed layout and gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result in run SO3
+   * - Testbench, 12 runs on the RTL
+     - all pass
+   * - The same runs on the synthesized and the routed netlist
+     - all pass, each from four initial states
+   * - Line and branch coverage
+     - 100% (724 lines, 270 branches)
+   * - Mutants caught
+     - 30 of 30, control mutants 19 of 20
+   * - Planted design-review faults caught by their runs
+     - 8 of 8
+   * - Equivalence of RTL, synthesized and routed netlists
+     - proved with ``scan_en`` at 0, 28,540 registers and 686 outputs
+   * - Setup slack, functional mode, SS, TT and FF
+     - +1.1, +95.7 and +139.0 ps
+   * - Hold slack, both modes, SS, TT and FF
+     - +25.2, +14.9 and +9.4 ps
+   * - Setup slack, scan shift mode, SS
+     - +299.2 ps
+   * - DRC
+     - 0 violations in 141 of the die's 704 windows
+   * - Project's own checks (clock report, scan shift, four-state reset
+       check, floorplan and scan targets, equivalence, views)
+     - all pass, run in the same checkout before sign-off
+
+The worst setup path at SS runs from ``m_axis_tready`` to the output register
+and touches no macro. Paths into and out of the macros rest on their
+typical-only views, so their slack is an estimate. The DRC deck ran on the
+windows that the command drew, not on the whole die, and 78,398 markers in 13
+rules that stock blocks also break were not judged. Neither the Liberty views
+nor the constraints of run SO3 limit fanout, so fanout was not checked. The
+one surviving control mutant, in the flush reader, is explained in
+runs/README.rst and was not proved harmless.
