@@ -62,6 +62,11 @@ export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 40
 export HOLD_SLACK_MARGIN      = 5
 
+# Setup repair keeps 15 ps in hand. At no margin it stopped at zero slack and
+# left weak drivers on the worst paths, such as one SDFHx1 sending the reader's
+# address to all 16 banks at 115 ps of slew, and sign-off then had 3.5 ps.
+export SETUP_SLACK_MARGIN     = 15
+
 # Routing
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
