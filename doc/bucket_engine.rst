@@ -237,6 +237,14 @@ Absent rows leave as zeros. After every reset its first beat is the reset
 marker, and ``m_axis_tvalid`` is low while ``rst`` is high. While
 ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat holds.
 
+Outside a reset the output register loads only at an edge that presents a
+beat. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``tkeep``, ``tuser``
+and ``tlast`` therefore keep the last beat that left, even though the
+interface gives them no meaning then. The register drives those ports
+directly, so the testbench checks the rule there. It is what the register's
+clock gate saves, and a gate that stays open breaks it without changing any
+beat.
+
 ``m_axis_tready`` must not reach a clock-gate enable. The port budget leaves
 345 ps of the cycle outside the tile, and a gate's clock arrives about 150 ps
 ahead of the registers' clock, with 85 to 120 ps of setup, so such a path

@@ -725,7 +725,22 @@ Lanes on one bank
 Rows of different lanes can need the same storage bank in one cycle. The bank
 takes one of them and the others wait, which can stall the input. Because each
 row's place in its fill is fixed when the row arrives, the order in which the
-banks are written cannot be seen at the ports. Only throughput changes.
+banks are written changes no output beat, only the time at which beats leave.
+
+Each bank serves the lanes that want it in round-robin order, so a waiting row
+sees at most one row of each other lane written into its bank before its own.
+While no fill waits for the reader, this bounds the wait as seen at the ports.
+A row that arrives in an idle tile and meets rows of k other lanes at its bank
+is written at most k cycles later than it would be alone, however many rows
+those lanes send. When the other lanes leave alone the banks of the fill's
+other rows and of its first beat, the fill is then presented at most k cycles
+later than in an idle tile, counted from the transfer of the beat that carries
+the fill's last row (see `Figures measured by the testbench`_ for how the bank
+write shows on the output). For example, bucket 0x03 holds 13 rows in an idle
+tile. Its 14th row (slot 13, in bank 9) arrives on lane 3, while lane 2 sends a
+row for bank 9 in that beat and in each of the next four. The 15th and 16th
+rows arrive on lanes 0 and 1 of the second beat. The fill's first beat is
+presented at most one cycle later than if lane 2 had sent nothing.
 
 The reader against the lanes
 ----------------------------

@@ -12,26 +12,36 @@ typical-only macros. Before routing the figures rest on placement parasitics,
 after it on extracted wires. Overflow is in global-route tracks over the
 adjusted capacity, and DRC counts the router's markers after detailed routing.
 
-=====  =========================================  ==============  ========  =========  ========  ========  =====  ============
-Run    Netlist and change                         Stage reached   WNS       TNS        Hold      Overflow  DRC    Design area
-=====  =========================================  ==============  ========  =========  ========  ========  =====  ============
-S1     trial synthesis, LANES 2, 3, 4             synthesis       +7 est.   0          n/a       n/a       n/a    81,455 cells
-P1     RTL netlist, macro halos of the placer     placement       -220.9    n/a        n/a       n/a       n/a    n/a
-P2     RTL netlist, halos removed                 placement       -115.2    -5,603     n/a       n/a       n/a    n/a
-T0     P2 with the clock tree and its repair      clock tree      +1.7      0          -4.4      3,505     n/a    42,842 um2
-T1     M6 and M7 keep no capacity back            trial route     n/a       n/a        n/a       89        732    n/a
-T2     M5 kept off the macros' pin columns        trial route     n/a       n/a        n/a       98        18     n/a
-r7     die margin of 16 rows                      global route    +15.6     0          n/a       0         n/a    n/a
-F2     synthesis netlist, cell padding            ECO             +17.2     0          +5.1      0         0      n/a
-F6     M2, M3 keep 15% and 10%                    ECO             +23.5     0          +8.9      0         0      n/a
-F7     scan port buffers, shift pass in the ECO   ECO             +14.9     0          +7.6      0         0      44,044 um2
-CI0    clean checkout, engine gates off ready     ECO             +3.5      0          +9.5      0         2      n/a
-CI1    M5 pin-column blockages kept off straps    ECO             +3.5      0          +9.5      0         0      n/a
-SO1    CI1's layout, first whole sign-off run     sign-off        pass      n/a        pass      n/a       n/a    n/a
-SO2    CI1's layout rebuilt, whole run recorded   sign-off        +1.1      0          +9.4      0         0      18,298 um2
-CI2    clean checkout, outline fixed at freeze    ECO             +3.5      0          +9.5      0         0      n/a
-SO3    clean checkout, whole run, faults planted  sign-off        +1.1      0          +9.4      0         0      18,298 um2
-=====  =========================================  ==============  ========  =========  ========  ========  =====  ============
+=====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
+Run    Netlist and change                         Stage reached   WNS       TNS        Hold      Overflow  DRC    Cells     Area (um2)
+=====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
+S1     trial synthesis, LANES 2, 3, 4             synthesis       +7 est.   0          n/a       n/a       n/a    81,455    38,780
+P1     RTL netlist, macro halos of the placer     placement       -220.9    n/a        n/a       n/a       n/a    n/a       n/a
+P2     RTL netlist, halos removed                 placement       -115.2    -5,603     n/a       n/a       n/a    n/a       n/a
+T0     P2 with the clock tree and its repair      clock tree      +1.7      0          -4.4      3,505     n/a    n/a       42,842
+T1     M6 and M7 keep no capacity back            trial route     n/a       n/a        n/a       89        732    n/a       n/a
+T2     M5 kept off the macros' pin columns        trial route     n/a       n/a        n/a       98        18     n/a       n/a
+r7     die margin of 16 rows                      global route    +15.6     0          n/a       0         n/a    n/a       n/a
+F2     synthesis netlist, cell padding            ECO             +17.2     0          +5.1      0         0      n/a       n/a
+F6     M2, M3 keep 15% and 10%                    ECO             +23.5     0          +8.9      0         0      n/a       n/a
+F7     scan port buffers, shift pass in the ECO   ECO             +14.9     0          +7.6      0         0      n/a       44,044
+CI0    clean checkout, engine gates off ready     ECO             +3.5      0          +9.5      0         2      n/a       n/a
+CI1    M5 pin-column blockages kept off straps    ECO             +3.5      0          +9.5      0         0      n/a       n/a
+SO1    CI1's layout, first whole sign-off run     sign-off        pass      n/a        pass      n/a       n/a    n/a       n/a
+SO2    CI1's layout rebuilt, whole run recorded   sign-off        +1.1      0          +9.4      0         0      107,004   43,766
+CI2    clean checkout, outline fixed at freeze    ECO             +3.5      0          +9.5      0         0      107,004   n/a
+SO3    clean checkout, whole run, faults planted  sign-off        +1.1      0          +9.4      0         0      107,004   43,766
+FO1    fanout limit of 30 in both modes           ECO             +2.1      0          +7.5      0         0      107,320   44,027
+FO1s   FO1, sign-off timing group alone           sign-off        +3.5      0          +7.5      n/a       n/a    107,320   n/a
+FO2    FO1 with 15 ps of setup margin in repair   ECO             +15.4     0          +8.0      0         0      107,401   44,148
+=====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
+
+Cells are the synthesized cells for S1 and the placed standard cells, fillers
+and taps left out, for the layout and sign-off runs. Area always counts the
+28 macros (25,468 um\ :sup:`2`) with the standard cells: for synthesis it is
+the synthesis step's estimate, for layout runs the flow's design area, and for
+sign-off runs sign-off's cell area (18,298 um\ :sup:`2` in SO2 and SO3) plus
+the macros.
 
 CI0 and CI1 are the flow as CI runs it, on a clean checkout of the RTL in which the
 output stage and the reader no longer gate clocks on ``m_axis_tready``. CI0 left two
@@ -54,33 +64,81 @@ README's figures come from SO3.
 Mutants
 -------
 
-The sign-off mutant check (``signoff run signoff/rp_tile.toml --only mutants``)
-was run on the current RTL and bench at the default draw and with ``--seed 2``,
-and once with ``--seed 3`` to see whether the pattern holds. Every survivor was
-read against the interface and specification documents, and each was also run
-through the ``random`` run of the bench (not one of the sign-off runs) with seeds
-1 to 6 (1 to 4 for the third draw), which passed every time.
+The sign-off mutant check (version 1.6d) was run as ``signoff run
+signoff/rp_tile.toml --only mutants -j 3`` at the default draw and with
+``--seed 2`` and ``--seed 3``, first on the bench as it stood and then with the
+two checks below added. Every run used the frozen RTL, and a draw depends on
+the RTL alone, so both rounds drew the same mutants. The first round left the
+same survivors as the analysis recorded here before.
 
-=======  ============  ============  ==========  ================  ===============
-Draw     All caught    Control       Proved      Survivors before  Survivors after
-=======  ============  ============  ==========  ================  ===============
-default  30 of 30      19 of 20      0           1                 1
-seed 2   27 of 30      18 of 20      3           5                 5
-seed 3   27 of 30      18 of 20      1           5                 5
-=======  ============  ============  ==========  ================  ===============
+=======  =================  =================  ======  =========  =========
+Draw     All caught         Control caught     Proved  Survivors  Survivors
+         (before, after)    (before, after)            before     after
+=======  =================  =================  ======  =========  =========
+default  30, 30 of 30       19, 19 of 20       0       1          1
+seed 2   27, 28 of 30       18, 18 of 20       3       5          4
+seed 3   27, 28 of 30       18, 18 of 20       1       5          4
+=======  =================  =================  ======  =========  =========
 
 Proved counts the mutants that the check itself proved to change no output and
-replaced. No survivor can be caught by a correct test at the ports. Each one either
-changes no state that a legal input sequence reaches, or changes only what the
-interface leaves free:
+replaced by new draws.
+
+Checks added
+~~~~~~~~~~~~
+
+Round robin on a bank. The *rp_tile interface* document now states, under
+*Lanes on one bank*, the bound that round robin puts on a row's wait. A row
+that arrives in an idle tile and meets rows of k other lanes at its bank is
+written at most k cycles late, and its fill is presented at most k cycles late.
+The ``latency`` run ends with 192 trials of it, one batch for each bank and
+every ordered pair of lanes in it. In each trial the row of slot 12 + r of a
+bucket comes on one lane while another lane sends a row to the same bank in
+that beat and the four after it. The fill must be presented at most one edge
+later than the 21 edges of the run's own uncontended trials. On the frozen RTL
+the worst trial took 22 edges. This catches seed 2's survivor
+``rp_bank_arbiter.v`` line 77, which makes bank 9 compare lane 2 as lane 3, so
+that lane 2 keeps the bank for as long as it asks once the pointer is at 3. In
+the second round the check recorded it as caught by the ``latency`` run, where
+the trials of lane 0 and of lane 3 against lane 2 on bank 9 took 26 and 25
+edges. A scratch copy of the arbiter with the same fault gave the same two
+failures in Verilator before the draw was run again.
+
+Output register while idle. The *Bucket engine* document now states, under
+*Output register*, that outside a reset the output register loads only at an
+edge that presents a beat, so ``m_axis_tdata``, ``tkeep``, ``tuser`` and
+``tlast`` keep the last beat while ``m_axis_tvalid`` is low. This is the
+register's clock gate at work. The monitor checks it in every run. It catches
+seed 3's survivor ``rp_out_stage.v`` line 63, the output register's gate
+enable stuck at 1, which changed no beat and only moved those outputs while
+``tvalid`` was low. The check recorded it as caught by the ``ring_reset`` run,
+and a scratch copy with the same fault failed all twelve runs.
+
+The twelve runs pass on the frozen RTL in Verilator (``tests/run_bench.sh``)
+and in the four-state simulator (``make sim-bench-4state``). They take
+10.0 s together in the mutant check's build, against 8.5 s before. The ``latency``
+run grew from 4,963 to 24,295 cycles and is now about as long as the
+``workload`` run. The sign-off coverage check (``--only coverage``) still finds
+every line (724) and branch (270) of the RTL reached.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+Each of the survivors below changes nothing at the ports that a legal input
+sequence can show, or only what the interface leaves free. Where the rule that
+it breaks is stated on an internal register, the bench cannot watch that
+register. The mutant check builds the bench against a flattened ``rp_tile``
+whose internal names are gone, and the sign-off bench rules do not let the
+bench reach inside the design.
 
 * ``rp_flush_reader.v`` line 435 (default draw) makes a beat that leaves from
   window entry 7 always announce its slots, and line 424 (seed 3) makes the head
-  beat announce whenever entry 2 holds a full-fill beat. Full-fill beats announce
-  anyway. The extra announcements come only from partial fills and the empty end
-  beat, which leave after the end-of-batch walk, when every row of the batch is
-  in its bank and none waits. The count tables are cleared two cycles after the
-  end beat, so no row ever reads the count that such an announcement sets.
+  beat announce whenever entry 2 holds, or last held, a full-fill beat. Full-fill
+  beats announce anyway. The extra announcements come only from partial fills
+  and the empty end beat, which leave after the end-of-batch walk, when every
+  row of the batch is in its bank and none waits. The count tables are cleared
+  two cycles after the end beat, so no row ever reads the count that such an
+  announcement sets. The *Bucket engine* document does say that partial fills
+  announce nothing, but that is a rule on ``announce_valid`` inside the reader.
 * ``rp_out_stage.v`` line 42 (seed 2) pops the window's head beat even while the
   reset marker is pending. The marker is pending only from the first cycle of a
   core reset to the first cycle after it, and the window's valid bits are reset
@@ -88,52 +146,45 @@ interface leaves free:
 * ``rp_out_stage.v`` line 70 (seed 2) takes the marker's ``tlast`` from the head
   beat's last flag instead of 1. During a reset of at least four cycles the empty
   window's entry 0 loads that flag from an empty one-beat candidate, so it reads
-  1 and the marker still leaves with ``tlast`` set. Otherwise only
-  ``m_axis_tlast`` changes while ``tvalid`` is low, which the interface leaves
-  undefined. With ``rst_n`` held low for one cycle at power-up, below the
-  interface's minimum of four, a scratch copy of the bench did catch it.
-* ``rp_out_stage.v`` line 63 (seed 3) keeps the output register's clock gate
-  open, so ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` change while ``tvalid``
-  is low. The interface gives them no meaning then, and a beat under
-  back-pressure still holds.
+  1 and the marker still leaves with ``tlast`` set. Only a reset shorter than the
+  interface's minimum of four cycles shows it, and an earlier scratch copy of the
+  bench with a one-cycle reset at power-up did catch it.
 * ``rp_regfile_64x64.v`` line 15 (seed 2) writes lane 0's level-6 register file
   on the falling edge of ``ring_clk``. Its write enable, address and data come
   from ring flops and hold for the whole cycle, so the same word takes the same
   value half a ring cycle earlier. A splitter write is accepted only while
   ``armed`` is 1, when no batch is open and no row reads a register file, so the
-  ports cannot show where in that cycle the write lands. The ``ring_config`` run
-  already reads every splitter of every lane back through the buckets.
+  ports cannot show where in that cycle the write lands.
 * ``rp_lane.v`` line 139 (seed 2) reads lane 2's level-6 register file during a
   stall only when the address stage holds a row. The address still comes from
   the data stage, and when the file is not read it keeps the word it read as the
   held row entered the data stage, which is that row's own splitter, since
-  splitters cannot change while a row is in the lane. We put the fault that DR-3
-  describes (the address taken from the address stage during a stall) into a
-  scratch copy of the RTL, for each lane at levels 5, 6 and 7, and the ``stalls``
-  run caught all twelve.
-* ``rp_bank_arbiter.v`` line 77 (seed 2) lets bank 9 treat lane 2 as at or after
-  the round-robin pointer when the pointer is at 3, so lane 2 can win twice ahead
-  of lane 3. The interface says that the order in which lanes get a bank is not
-  seen at the ports, only in throughput, and it states no bound that this
-  crosses. The workload run gave 0.8205 with the mutant and 0.8203 without.
+  splitters cannot change while a row is in the lane. The fault that DR-3
+  describes, put into scratch copies of each lane at levels 5, 6 and 7 in the
+  earlier analysis, failed the ``stalls`` run in all twelve.
 * ``rp_slot_assign.v`` line 446 (seed 3) queues every partial fill but the
   batch's last with the other fill parity. A partial fill's parity is used only
   by the in-flight compare, and the walk that queues partial fills starts only
   when no row is in flight.
 * ``rp_bucket_engine.v`` line 112 (seed 3) lets the walk start while lane 0's
   queue still holds rows. Every partial fill still waits for the in-flight
-  compare, so only the timing of the flush changes, which is free.
+  compare, which uses the right parity, so only the timing of the flush
+  changes, which the interface leaves free.
 * ``rp_lane_queue.v`` line 154 (seed 3) keeps the data of lane 3's queue entry 0
   through a core reset. The entry's valid bit is reset, and nothing reads the
   data of an invalid entry.
 
-These were read and run, not proved. The check's own proof ran out of time on
-each of them except the register-file clock, where it reported a difference,
-which is the half-cycle shift of the write.
+These were read and argued, not proved. The check's own analysis ran out of
+time on seven of them. For the register-file clock it reported an output
+difference in the first frame, which is the half-cycle shift of the write. For
+``rp_out_stage.v`` line 70 it reported one after four frames from a start of
+zeros with every input free, which we take to be a reset shorter than four
+cycles; its log does not give the input sequence. The earlier analysis also
+ran each survivor through the bench's ``random`` run with several seeds, which
+passed; that was not repeated in this round.
 
-One bench change came out of this. The ``core_reset`` run now holds ``rst_n`` low
-for four cycles in its first mid-traffic reset, the shortest reset the interface
-allows, because the marker's fields after a reset rest on the reset lasting that
-long. A scratch copy of the output stage that raises the marker only after five
-reset cycles fails the run, and passed it before. The twelve runs take 6.3 s
-together in Verilator, and all pass in the four-state simulator.
+The ``core_reset`` run holds ``rst_n`` low for four cycles in its first
+mid-traffic reset, the shortest reset the interface allows, because the
+marker's fields after a reset rest on the reset lasting that long. In the
+earlier analysis a scratch copy of the output stage that raises the marker
+only after five reset cycles failed the run.

@@ -207,6 +207,7 @@ module rp_tile_tb;
   longint       cnt [0:4];
   longint       stall_slack;
   bit           m_hold_pending;
+  bit           m_idle_known;
   logic [586:0] m_hold_beat;
   bit           m_prev_valid;
   bit           m_prev_accepted;
@@ -604,6 +605,31 @@ module rp_tile_tb;
         candidates.push_back(bucket);
     if (candidates.size() == 0)
       return rand_below(256);
+    return candidates[rand_below(candidates.size())];
+  endfunction
+
+  function automatic bit bucket_in(int bucket, int list [$]);
+    foreach (list[i])
+      if (list[i] == bucket)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A bucket whose next rows all land in the given banks without filling it,
+  // so that no fill becomes due; -1 when there is none
+  function automatic int open_bucket(logic [15:0] banks, int rows, int avoid [$]);
+    int  candidates [$];
+    bit  fits;
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      fits = plan_total[bucket] % 16 + rows <= 15 && !bucket_in(bucket, avoid);
+      for (int n = 0; n < rows; n++)
+        if (!banks[slot_bank(bucket, plan_total[bucket] + n)])
+          fits = 1'b0;
+      if (fits)
+        candidates.push_back(bucket);
+    end
+    if (candidates.size() == 0)
+      return -1;
     return candidates[rand_below(candidates.size())];
   endfunction
 
@@ -1175,6 +1201,11 @@ module rp_tile_tb;
           fail("m_axis beat changed while tvalid was high and tready low");
       end
 
+      // output register loads only when it presents a beat
+      if (m_idle_known && !core_rst_active && m_axis_tvalid !== 1'b1 &&
+          {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast} !== m_hold_beat)
+        fail("m_axis data outputs changed while tvalid was low");
+
       if (in_offering && s_axis_tready !== 1'b1 && !(cyc >= core_e1 + 2 && cyc <= core_r1 + 1))
         cnt[4]++;
       if (s_accept)
@@ -1187,6 +1218,7 @@ module rp_tile_tb;
     m_prev_accepted = m_accept;
     m_hold_pending  = core_checks_on && m_axis_tvalid === 1'b1 && !m_axis_tready;
     m_hold_beat     = {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast};
+    m_idle_known    = core_checks_on && !core_rst_active;
     tready_seen     = s_axis_tready === 1'b1;
     if (s_axis_tready !== 1'b1)
       tready_low_samples++;
@@ -1752,6 +1784,8 @@ module rp_tile_tb;
     int end_to_end;
     int first;
     int worst;
+    int contended_worst;
+    int rows [$];
     worst = 0;
     first = -1;
     bring_up(1'b1);
@@ -1781,6 +1815,139 @@ module rp_tile_tb;
     if (worst - READER_DELAY > 16)
       fail($sformatf("latency to the bank write is %0d cycles, above the limit of 16", worst - READER_DELAY));
     $display("FIGURE uncontended_latency_cycles %0d", worst - READER_DELAY);
+
+    // Lanes on one bank: every bank and every ordered pair of lanes, a batch
+    // for each bank. The batch starts with the 64 buckets of the bank's group
+    // brought to their slot in the bank, which supply the rival rows.
+    if (lanes != 4) begin
+      note($sformatf("latency: the trials of two lanes on one bank need a lane per row position, not run with %0d lanes",
+                     lanes));
+    end else begin
+      contended_worst = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        plan_from_scoreboard();
+        rows.delete();
+        for (int b = bank / 4; b < 256; b += 4)
+          for (int n = plan_total[b] % 16; n < bank % 4; n++)
+            rows.push_back(b);
+        push_bucket_list(rows, 1'b0);
+        wait_input_drained(1000);
+        wait_idle(32, 1000);
+        for (int victim = 0; victim < 4; victim++)
+          for (int rival = 0; rival < 4; rival++)
+            if (rival != victim) begin
+              lanes_on_bank(bank, victim, rival, first, end_to_end);
+              if (end_to_end > contended_worst)
+                contended_worst = end_to_end;
+            end
+        end_batch_with_tlast(4000);
+      end
+      note($sformatf("latency: two lanes on one bank, 192 trials, worst %0d edges end to end, %0d alone",
+                     contended_worst, first));
+    end
+  endtask
+
+  // The row of slot 12 + r of bucket due lies in bank 4g + r when due's beat 3
+  // lies in group g. That row comes on lane victim in an idle tile, while lane
+  // rival sends a row to the same bank in that beat and the four after it. The
+  // remaining rows of due come on the other lanes, and fillers keep the beats
+  // packed, in banks that neither group g nor due's beat 0 use. Round robin
+  // lets at most one rival row into the bank first, so the fill is presented
+  // at most one edge later than in an idle tile, counted from the transfer of
+  // the beat that carries its last row.
+  task automatic lanes_on_bank(int bank, int victim, int rival, int alone, output int end_to_end);
+    int          group;
+    int          due;
+    int          short_of;
+    int          rest;
+    int          top;
+    int          fillers;
+    int          filler;
+    int          lane_bucket [4];
+    int          used [$];
+    logic [15:0] filler_banks;
+    bit          probe;
+
+    // due bucket, brought to slot 12 + r
+    group = bank / 4;
+    plan_from_scoreboard();
+    due      = -1;
+    short_of = 16;
+    for (int b = (group + 1) % 4; b < 256; b += 4)
+      if ((12 + bank % 4 - plan_total[b] % 16 + 16) % 16 < short_of) begin
+        due      = b;
+        short_of = (12 + bank % 4 - plan_total[b] % 16 + 16) % 16;
+      end
+    if (short_of != 0) begin
+      push_bucket_rows(due, short_of, 1'b0);
+      wait_input_drained(400);
+      wait_idle(32, 400);
+    end
+
+    filler_banks = 16'd0;
+    for (int b = 0; b < 16; b++)
+      if (b / 4 != group && b / 4 != (group + 1) % 4)
+        filler_banks[b] = 1'b1;
+
+    // the rival in each beat, then due's rows, then one filler bucket below
+    // the top lane
+    rest = 3 - bank % 4;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < 5; beat++) begin
+      used.delete();
+      used.push_back(due);
+      for (int lane = 0; lane < 4; lane++)
+        lane_bucket[lane] = -1;
+      lane_bucket[rival] = open_bucket(16'd1 << bank, 1, used);
+      if (lane_bucket[rival] < 0) begin
+        fail($sformatf("latency: no bucket left whose next row lands in bank %0d", bank));
+        end_to_end = 0;
+        return;
+      end
+      used.push_back(lane_bucket[rival]);
+      probe = 1'b0;
+      if (beat == 0) begin
+        lane_bucket[victim] = due;
+        probe = rest == 0;
+      end
+      for (int lane = 0; lane < 4; lane++)
+        if (rest > 0 && lane_bucket[lane] < 0 && lane != victim && (beat > 0 || lane > victim)) begin
+          lane_bucket[lane] = due;
+          rest--;
+          probe = rest == 0;
+        end
+      top = 0;
+      fillers = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_bucket[lane] >= 0)
+          top = lane;
+      for (int lane = 0; lane < top; lane++)
+        if (lane_bucket[lane] < 0)
+          fillers++;
+      if (fillers != 0) begin
+        filler = open_bucket(filler_banks, fillers, used);
+        if (filler < 0) begin
+          fail($sformatf("latency: no filler bucket left for bank %0d", bank));
+          end_to_end = 0;
+          return;
+        end
+        for (int lane = 0; lane < top; lane++)
+          if (lane_bucket[lane] < 0)
+            lane_bucket[lane] = filler;
+      end
+      for (int lane = 0; lane <= top; lane++)
+        spec_bucket(lane, lane_bucket[lane]);
+      push_spec_beat(top + 1, 1'b0, probe);
+    end
+
+    fill_start_cyc[due] = -1;
+    core_wait(WAIT_FILL, due, 600);
+    end_to_end = fill_first_seen[due] - 1 - probe_accept_cyc;
+    if (end_to_end > alone + 1)
+      fail($sformatf("latency: bank %0d, lane %0d against lane %0d: fill of bucket %0d presented %0d edges after its last beat, %0d alone",
+                     bank, victim, rival, due, end_to_end, alone));
+    wait_input_drained(400);
+    wait_idle(8, 400);
   endtask
 
   // Every bucket but the due one is brought to its slot in the bank, and the
@@ -2830,6 +2997,7 @@ module rp_tile_tb;
     fill_active         = 1'b0;
     stall_slack         = 0;
     m_hold_pending      = 1'b0;
+    m_idle_known        = 1'b0;
     m_prev_valid        = 1'b0;
     m_prev_accepted     = 1'b0;
     m_beat_since        = 0;
