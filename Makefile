@@ -54,8 +54,20 @@ own-checks: routed-check layout-check layout-clock-report sim-scan-shift sim-res
 equivalence-layout sim-scan-shift layout-clock-report views: layout-final
 
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 SIGNOFF_WHOLE_CORES ?= 4
+
+# A release run takes SIGNOFF_FLAGS='--release --record': the release bars,
+# and the run's figures written to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
+# Worst paths of a whole sign-off run by class, in runs/paths.rst
+.PHONY: path-record
+path-record:
+	$(MAKE) --no-print-directory layout-clock-report > $(SIGNOFF_OUT)/clock_report.log
+	python3 scripts/path_record.py $(SIGNOFF_OUT)/full --run $(PATH_RECORD_RUN) \
+	  --clock-report $(SIGNOFF_OUT)/clock_report.log
+PATH_RECORD_RUN ?= SO4
 
 # Hand-off views of the routed tile and their readback, in build/layout/views
 # unless LAYOUT_VIEWS names another folder
