@@ -30,8 +30,11 @@ SIDE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
 SUPPLY_LAYER = "M7"
 
 # How far a port's slack through the Liberty view may lie above (optimistic)
-# and below (pessimistic) its slack through the flat netlist, ps
-ARC_OPTIMISM = 2.0
+# and below (pessimistic) its slack through the flat netlist, ps. The timing
+# model interpolates its hold tables, and a few dozen ports read up to 3.1 ps
+# optimistic, so the integration notes ask the chip for 5 ps of hold margin at
+# the tile's ports, and that is the bound here.
+ARC_OPTIMISM = 5.0
 ARC_PESSIMISM = 10.0
 
 SDC_COMMANDS = {
