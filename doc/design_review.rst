@@ -49,7 +49,7 @@ partial, the row says so.
        for eight beats, and then four one-beat batches. ``end_of_batch`` sends
        a batch of one empty ``tlast`` beat and one of a single row. Planted
        fault ``reader_ignores_rows_in_flight``, caught by ``collisions`` in run
-       SO3. Partial: the wait for an empty input register, pipeline and lane
+       SO4. Partial: the wait for an empty input register, pipeline and lane
        queues before the end-of-batch flush has no planted fault of its own.
    * - DR-2
      - A beat of bucket 0x07 leaves and its free is announced while the row
@@ -65,7 +65,7 @@ partial, the row says so.
        ``m_axis_tready`` high 25% of the time, then 100 beats of buckets 9 and
        13 at 10%. Planted fault ``late_entry_misses_wakeup`` (no match of an
        announcement with the entry written in its cycle), caught by
-       ``backpressure`` in run SO3, which timed out with 1,768 rows inside.
+       ``backpressure`` in run SO4, which timed out with 1,768 rows inside.
    * - DR-3
      - The pipeline holds with one row in a register file's data stage and the
        next in its address stage. The file reads the second row's address
@@ -77,7 +77,7 @@ partial, the row says so.
        point that moves from trial to trial, with rows of random paths back to
        back, then 500 beats under random back-pressure. Every row is checked
        bucket by bucket. Planted fault ``level6_rereads_address_stage``, caught
-       by ``stalls`` in run SO3. Partial: sign-off plants the fault at level 6
+       by ``stalls`` in run SO4. Partial: sign-off plants the fault at level 6
        only. The same fault at levels 5, 6 and 7 of each lane was caught by
        ``stalls`` in scratch copies of the RTL (runs/README.rst, Mutants).
    * - DR-4
@@ -89,7 +89,7 @@ partial, the row says so.
        row moves into a lane write register, which the registered grant
        selects.
      - ``peak`` sends 960 beats whose four rows go to four different banks,
-       and measured 1.000 rows per lane per cycle in run SO3 (sign-off goal at
+       and measured 1.000 rows per lane per cycle in run SO4 (sign-off goal at
        least 1). The scoreboard of every run checks each row's data, bucket
        and order at the output, so a wrong row written by the select fails any
        run.
@@ -119,7 +119,7 @@ partial, the row says so.
        marker and the sticky bit, and then resets the core again for four and
        five cycles with the output running and during the flush. Planted
        fault ``output_gate_without_reset``, caught by ``core_reset`` in run
-       SO3. The four-state reset check (project's own check, run SO3's
+       SO4. The four-state reset check (project's own check, run SO4's
        checkout) finds no unknown control output after either reset.
    * - DR-7
      - A request spread over several ring words is cut by a ring reset, and
@@ -134,7 +134,7 @@ partial, the row says so.
        passing flits come out unchanged, that dropped requests are answered
        when sent again, and that a request in the first ring cycle after the
        reset is answered. Planted fault ``ring_node_runs_in_reset``, caught by
-       ``ring_reset`` in run SO3.
+       ``ring_reset`` in run SO4.
    * - DR-8
      - ``enable`` is cleared, or the ring is reset, in the middle of a batch. The
        core acknowledges once the search pipeline is empty, and new splitters
@@ -150,7 +150,7 @@ partial, the row says so.
        expecting REFUSED, and the scoreboard then checks the buckets against
        the unchanged splitters. ``review_cases`` runs the cases of SR-1.
        Planted fault ``quiesce_ignores_open_batch``, caught by
-       ``review_cases`` in run SO3 (see below). Partial: no run writes a
+       ``review_cases`` in run SO4 (see below). Partial: no run writes a
        splitter after a ring reset in the middle of a batch. ``ring_reset``
        checks only that the open batch runs to its end and that no new batch
        starts.
@@ -166,7 +166,7 @@ partial, the row says so.
        five points and by a ring reset at four, and then checks the splitters
        through the buckets or reads the counters. Planted fault
        ``snapshot_handshake_keeps_core_state``, caught by
-       ``handshake_resets`` in run SO3. Partial: no sign-off run cuts the third
+       ``handshake_resets`` in run SO4. Partial: no sign-off run cuts the third
        handshake, the clear of ``core_reset``, with a reset, and only the
        snapshot handshake has a planted fault.
    * - DR-10
@@ -178,7 +178,7 @@ partial, the row says so.
        group in the channels, and a horizontal channel between the bank rows.
      - Global-route overflow of each layout run (routing record): 3,505
        tracks at run T0, 2,584 of them on M6 over the banks, and none from run
-       F6 on. Run SO3's routing check found no open net, short or router
+       F6 on. Run SO4's routing check found no open net, short or router
        violation. Partial: the congestion map itself was not kept, and the
        overflow places were read from the congestion reports. The first
        routes had about 1,500 nets crossing a bank row on M6, more than the
@@ -194,11 +194,11 @@ partial, the row says so.
        from the first synthesis.
      - Density map of the first placed run (placement record): the lanes fill
        the west at 50 to 70%, and slot assignment spreads into the bank
-       field's channels. In run SO3's layout 89% of the bank selects' cells
+       field's channels. In run SO4's layout 87% of the bank selects' cells
        lie in the group channels, while the arbiter, one instance for all
-       banks, lies 78% in the horizontal channel (specification, Regions).
-       Sign-off placement check of run SO3: legal, every cell near a tap, core
-       70.3% full. Partial: the arbiters do not sit in the group channels as
+       banks, lies 77% in the horizontal channel (specification, Regions).
+       Sign-off placement check of run SO4: legal, every cell near a tap, core
+       70.5% full. Partial: the arbiters do not sit in the group channels as
        the fix planned.
    * - DR-12
      - A stand-in for the single-cycle bucket table came to about 22,000
@@ -208,9 +208,9 @@ partial, the row says so.
        The budget allows 22,000 cells and a total near 95,000, and ``LANES``
        is chosen from the first synthesis.
      - Cell count per unit in run S1 (slot assignment 21,031 cells) and in
-       run SO3's synthesis (21,760, against 22,000). Sign-off slack of run SO3
-       at SS, +1.1 ps at worst, on a path outside slot assignment. Partial:
-       the unit's own worst slack after placement is not reported.
+       run SO4's synthesis (22,539, 2.5% over the 22,000). Sign-off slack of
+       run SO4 at SS, +18.4 ps at worst, on a path outside slot assignment.
+       Partial: the unit's own worst slack after placement is not reported.
    * - DR-13
      - With the macros clocked 40 ps early, the flops keep only 20 ps of the
        60 ps skew, and hold on the register-to-macro pins is still near zero
@@ -219,14 +219,23 @@ partial, the row says so.
      - Planned: macros about 25 ps early and flops within 15 ps of their
        mean. Built: the tree builder balances the macros with the flops,
        because asking it for early macros pushed the flops past 380 ps, and
-       repair puts hold buffers on the macro inputs. The macros arrive 4 to
-       5 ps after the flops' mean.
-     - The project's clock report on run SO3's layout at SS, TT and FF (clk
-       skew 36.8, 34.1 and 33.6 ps, insertion 304.1 ps at SS), sign-off's
-       clock check of run SO3 (skew 36.8 ps, port registers within 20.5 ps of
-       the mean), and sign-off hold slack at FF in run SO3 (+9.4 ps). Hold on
+       repair puts hold buffers on the macro inputs. The macros arrive 7 to
+       8 ps after the flops' mean.
+     - The project's clock report on run SO4's layout at SS, TT and FF (clk
+       skew 40.6, 32.5 and 28.8 ps, insertion 309.3 ps at SS), sign-off's
+       clock check of run SO4 (skew 40.6 ps, port registers within 13.7 ps of
+       the mean), and sign-off hold slack at FF in run SO4 (+8.0 ps). Hold on
        the macro pins rests on their typical-only views, so it is an
-       estimate. DR-13 outcome: figures from runs/paths.rst
+       estimate. Outcome as built, from run SO4's path record
+       (runs/paths.rst): the macros are clocked 7.9 ps after the flops' mean
+       on ``clk`` at SS and 7.1 ps at FF (10.3 and 6.5 ps on ``ring_clk``).
+       The worst setup slack of a path launched by a macro is +33.8 ps at SS,
+       and the worst hold slack of a path into a macro input is +14.6 ps at
+       FF. The budget is not met, and these slacks make it unneeded: the hold
+       that it was to secure is met by the repair's delay cells on the macro
+       inputs, and paths out of the macros keep 33.8 ps. Its cost is those
+       delay cells on register-to-macro paths, such as the 96 ps cell on the
+       reader's read address in run FO1 (runs/closure_fanout.rst).
    * - DR-14
      - The end-of-batch flush sends about 576 beats with the input closed, so
        a batch of 4,096 rows reaches only about 0.57 rows per lane per cycle.
@@ -235,7 +244,7 @@ partial, the row says so.
        spread keys, flush included (about 0.82 estimated). A window of eight
        beats or an overlapped flush are the remedies if the RTL misses 0.8.
      - ``workload`` sends 65,536 rows with keys spread evenly and counts from
-       the first beat taken to the end beat, flush included. Run SO3 measured
+       the first beat taken to the end beat, flush included. Run SO4 measured
        0.8203 (sign-off goal at least 0.8). It is one run of one seed.
    * - SR-1
      - A batch opens with four beats whose 16 keys fall in bucket 5. The fill
@@ -252,7 +261,7 @@ partial, the row says so.
        splitter writes to be REFUSED, then offers a first beat at eight points
        around the cycle in which the core first sees ``enable`` low.
        ``ring_config`` writes splitters during a batch. Planted fault
-       ``quiesce_ignores_open_batch``, caught by ``review_cases`` in run SO3.
+       ``quiesce_ignores_open_batch``, caught by ``review_cases`` in run SO4.
    * - SR-2
      - Bucket 7 holds 16 unread rows. Its next row reads the counts in cycle
        11, a beat leaves and frees slots 0 to 3 in that cycle, and the entry
@@ -282,7 +291,7 @@ partial, the row says so.
        if a batch starts before ``core_reset`` is cleared. ``review_cases``
        resumes a batch cut by a reset and checks that nothing is taken for 300
        cycles. Planted fault ``core_reset_flag_not_set``, caught by
-       ``core_reset`` in run SO3.
+       ``core_reset`` in run SO4.
    * - ER-1
      - The change itself. With the plan's mapping (slot j of bucket b in group
        b[1:0]) the four beats of a fill share four banks, and a window of four
@@ -293,7 +302,7 @@ partial, the row says so.
        beats, a pending list of 32 fills and a request register in each lane.
        Reviewed against the plan, with the findings ER-2 to ER-4.
      - ``workload`` (0.8203), ``peak`` (1.000) and ``latency`` (15 cycles)
-       in run SO3, the unit testbench of the bucket engine at 4, 3 and 2 lanes
+       in run SO4, the unit testbench of the bucket engine at 4, 3 and 2 lanes
        (*Bucket engine* document, Measured results), and the pipeline model,
        which places beat k of bucket b in group b + k.
    * - ER-2
@@ -309,12 +318,12 @@ partial, the row says so.
        path. The 15 announcement bits load on every complete head beat, and
        only ``announce_valid`` follows the pop. No other gate enable in the
        engine depends on a port.
-     - Sign-off slack of run SO3: the tile's worst setup path at SS is this
+     - Sign-off slack of run SO4: the tile's worst setup path at SS is this
        port path, from ``m_axis_tready`` to the output register's
-       ``keep[32]`` with no gate on it, at +1.1 ps. Every run checks that a
+       ``data[309]`` with no gate on it, at +18.4 ps. Every run checks that a
        beat under back-pressure holds, and ``backpressure`` holds the output
        for 2,500 cycles. The unit testbench's mutant ``hold`` fails that
-       check. Partial: the path has 1.1 ps of slack at SS.
+       check.
    * - ER-3
      - Neither protocol model wrapped its counts (batches of at most 8 and 6
        rows, counts modulo 8). The bound of lanes times queue depth, count
@@ -346,7 +355,7 @@ The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have one planted fault,
 eight in all. The runs that must catch them are ``collisions`` for DR-1,
 ``backpressure`` for DR-2, ``stalls`` for DR-3, ``core_reset`` for DR-6 and
 SR-3, ``ring_reset`` for DR-7, ``review_cases`` for DR-8 and
-``handshake_resets`` for DR-9. Run SO3 planted all eight, and each failed its
+``handshake_resets`` for DR-9. Run SO4 planted all eight, and each failed its
 run. Sign-off runs a fault against its named run only. The DR-8 fault, an
 acknowledge that ignores ``batch_open``, passes ``ring_config``, because that
 run's splitter writes inside a batch arrive while the input is still open and

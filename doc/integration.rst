@@ -9,11 +9,13 @@ the chip's seven-layer stack and uses every layer from M1 to M7, so the chip
 routes around the tile and never over it. The outline is 317.52 x 211.68 um,
 fixed at RTL freeze.
 
-The figures below come from the routed layout that the whole sign-off run SO3
-(commit 026ca4b) passed. Each names its source: the SO3 report, the project's
+The figures below come from the routed layout that the whole sign-off run SO4
+(commit 64293c8) passed. Each names its source: the SO4 report, the project's
 clock report on that layout, or the readback that ``make views`` runs on the
-views written from it. Timing rests on the SRAM macros' typical-only views, so
-its figures are estimates.
+views written from it. Only the IR drop of the feeds that the chip can build
+(see `Power`_) was analysed on the layout of run SO3, which has the same grid.
+Timing rests on the SRAM macros' typical-only views, so its figures are
+estimates.
 
 The behaviour at the ports and registers is specified in the *rp_tile
 interface* document, and the design in the *rp_tile specification*.
@@ -153,36 +155,36 @@ is within 60 ps. The same holds for ``ring_clk``.
      - ``ring_clk`` FF
      - Source
    * - Mean, all registers
-     - 281.5
-     - 217.7
-     - 182.7
-     - 157.8
-     - 120.8
-     - 100.3
-     - SO3
+     - 282.9
+     - 218.9
+     - 183.7
+     - 139.3
+     - 107.8
+     - 90.8
+     - SO4
    * - Port registers, farthest from the mean
-     - 16.3
-     - 17.2
-     - 17.7
-     - 1.7
-     - 1.4
-     - 2.1
-     - SO3
+     - 7.6
+     - 11.6
+     - 13.7
+     - 2.3
+     - 2.4
+     - 2.6
+     - SO4
    * - Insertion, latest flop or macro
-     - 304.1
-     - 240.3
-     - 204.7
-     - 167.1
-     - 129.6
-     - 109.5
+     - 309.3
+     - 240.1
+     - 202.2
+     - 154.5
+     - 120.1
+     - 101.7
      - clock report
    * - Skew, flops and macros
-     - 36.8
-     - 34.1
-     - 33.6
-     - 12.7
-     - 11.0
-     - 11.2
+     - 40.6
+     - 32.5
+     - 28.8
+     - 18.8
+     - 17.1
+     - 16.7
      - clock report
 
 The port registers are the 1,664 flops on ``clk`` and 194 on ``ring_clk``
@@ -200,8 +202,8 @@ at the registers, which a script of the sign-off command measures in the timer
 at the time they are read. In the views that arrival is a number, taken at SS
 on the views' own SPEF, so an input delay is the budget plus the arrival and an
 output delay the budget less the arrival. For example, ``s_axis_tdata`` has a maximum input
-delay of 250 + 277.2 = 527.2 ps on ``clk``, and ``m_axis_tdata`` a maximum
-output delay of 345 - 277.2 = 67.8 ps.
+delay of 250 + 278.1 = 528.1 ps on ``clk``, and ``m_axis_tdata`` a maximum
+output delay of 345 - 278.1 = 66.9 ps.
 
 .. list-table:: Mean clock arrival at the registers on the views' SPEF, ps (views readback)
    :header-rows: 1
@@ -214,22 +216,22 @@ output delay of 345 - 277.2 = 67.8 ps.
      - TT less SS
      - FF less SS
    * - ``clk``
-     - 277.2
-     - 213.7
-     - 178.9
-     - -63.5
-     - -98.3
+     - 278.1
+     - 214.5
+     - 179.5
+     - -63.6
+     - -98.6
    * - ``ring_clk``
-     - 155.6
-     - 119.0
-     - 98.8
-     - -36.6
-     - -56.8
+     - 138.5
+     - 107.0
+     - 90.1
+     - -31.5
+     - -48.4
 
-SO3 measured 281.5 ps for ``clk`` at SS, 4.3 ps more, on its own extraction.
+SO4 measured 282.9 ps for ``clk`` at SS, 4.8 ps more, on its own extraction.
 At another corner the registers' clock comes earlier than the SDC assumes.
-With the SS numbers at FF, the input setup and output hold checks read 98.3 ps
-too strict and the input hold and output setup checks 98.3 ps too loose (56.8
+With the SS numbers at FF, the input setup and output hold checks read 98.6 ps
+too strict and the input hold and output setup checks 98.6 ps too loose (48.4
 ps on ``ring_clk``). To time a port at TT or FF against its budget, add the
 difference in the table to every input delay of that clock and subtract it
 from every output delay. The readback timed the routed netlist with its SPEF
@@ -244,17 +246,17 @@ under both views unchanged.
      - TT
      - FF
    * - ``func``
-     - 7.7 / 25.3
-     - 47.2 / -0.3
-     - 53.2 / -53.3
+     - 29.6 / 20.0
+     - 58.6 / -3.3
+     - 61.4 / -58.2
    * - ``shift``
-     - 486.2 / 26.9
-     - 556.8 / 15.4
-     - 593.3 / -44.1
+     - 468.6 / 22.6
+     - 545.7 / 1.1
+     - 585.5 / -51.6
 
 The negative hold slacks at TT and FF are output hold checks made too strict by
 the SS arrival, as described above. Sign-off, which counts from each corner's
-own arrival, found no hold miss (9.4 ps at FF, in SO3).
+own arrival, found no hold miss (8.0 ps at FF, in SO4).
 
 
 Resets
@@ -306,22 +308,65 @@ The static IR drop limit of 3% of the supply on each rail (21 mV at the
 typical corner's 0.70 V) is divided between the chip and the tile, because
 their drops add. The tile takes 1% (7 mV) from its M7 pins to any cell or
 macro pin, and the chip must deliver the supply to the M7 pins within the
-other 2%. SO3 measured 0.92% (6.47 mV) on ``VDD`` and 0.91% (6.34 mV) on
-``VSS``, both at lane 3's level-6 register file, at 205.5 mW on the
+other 2%. SO4 measured 0.93% (6.48 mV) on ``VDD`` and 0.91% (6.35 mV) on
+``VSS``, both at lane 3's level-6 register file, at 207.0 mW on the
 testbench's sustained workload at TT. That analysis feeds each net over the
-whole length of its 29 M7 pin shapes as ideal supplies. So the chip must feed
-the straps along their length, from above, at the straps' own pitch and offset.
-Feeding them only at their ends was not analysed, and it is a different case,
-because each strap alone is 0.544 um wide and 203 um long, about 370 squares
-of M7.
+whole length of its 29 M7 pin shapes as ideal supplies, which the chip cannot
+build, because it has no layer above M7. It can reach a strap only by bumps or
+pad openings on M7 over the tile, or at the strap's north and south ends from
+its own M7.
+
+The tile's drop for those feeds was estimated on the layout of run SO3, whose
+special nets are the same as SO4's byte for byte, with SO3's power of each
+instance on the same workload (205.5 mW, runs/ir_feed.rst). Every strap of the
+net gets ideal sources, so the resistance of the chip's bumps, vias and wires
+comes on top.
+
+.. list-table:: Tile's static drop by feed (runs/ir_feed.rst, layout of run SO3)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Feed on every strap of the net
+     - ``VDD``
+     - ``VSS``
+   * - Whole length of the M7 pin, as sign-off feeds it
+     - 6.46 mV, 0.92%
+     - 6.34 mV, 0.91%
+   * - Points every 25 um along y, 8 a strap
+     - 10.03 mV, 1.43%
+     - 10.12 mV, 1.45%
+   * - Points every 50 um along y, 4 a strap
+     - 17.86 mV, 2.55%
+     - 18.01 mV, 2.57%
+   * - Points every 100 um along y, 2 a strap
+     - 43.07 mV, 6.15%
+     - 42.86 mV, 6.12%
+   * - North and south ends, all 116
+     - 81.97 mV, 11.71%
+     - 81.96 mV, 11.71%
+   * - The 113 ends open in run SO3's layout
+     - 82.05 mV, 11.72%
+     - 81.99 mV, 11.71%
+
+None of the feeds that the chip can build keeps the tile within its 1%. The
+ends alone take nearly four times the whole 3%, because each strap is
+0.544 um wide and 203 um long, about 370 squares of M7, with only the narrow
+M5 straps in parallel. Bumps on every strap at 50 um leave the chip 0.4%, and
+even at 25 um the tile takes 1.4%. The tile meets its share only if the chip
+lands bumps on every strap at well under 25 um, or if the grid gets stronger or
+the split between chip and tile changes.
 
 Where the chip's M7 reaches a strap end from the north or south edge, it can
-do so at 113 of the 116 ends. The tile's own M7 wires in the margin block the
-north end of the ``VDD`` strap at x = 201.536 um and the south ends of the
-``VSS`` straps at x = 232.848 and 243.648 um. The LEF view opens the other
-ends' columns (see `Edges and routing`_).
+do so at 105 of the 116 ends. The tile's own M7 wires in the margin block
+both ends of the ``VDD`` strap at x = 223.136 um and the north end of the one
+at x = 201.536 um. On ``VSS`` they block both ends of the strap at
+x = 276.048 um, the north ends of those at x = 178.848, 189.648 and
+254.448 um, and the south ends of those at x = 232.848, 243.648 and
+286.848 um. The LEF view opens the other ends' columns (see `Edges and
+routing`_). The feed record analysed the 113 ends open in run SO3's layout,
+not these 105.
 
-Of the 205.5 mW, 146.7 mW is in the macros. That is what their Liberty views
+Of the 207.0 mW, 146.8 mW is in the macros. That is what their Liberty views
 give, plus the specification's assumption of 1.5 mW for each of the 16 banks
 and 0.5 mW for each of the 12 register files (30 mW), so the chip's power plan
 can take the figure as an upper estimate for this workload.
@@ -401,8 +446,8 @@ count the tile's derates twice. Every output comes from a flop, so the 10% of
 the SRAM macros touches no clock-to-output arc, and the setup and hold arcs
 hold it already. The readback checks the result. With the 5% on the
 Liberty's delay arcs, every port's slack through the Liberty lies between
-1.3 ps below and 0.3 ps above the flat netlist's in setup, and between 5.0 ps
-below and 0.6 ps above in hold, at every corner. A first readback without that
+3.6 ps below and 1.3 ps above the flat netlist's in setup, and between 5.0 ps
+below and 3.1 ps above in hold, at every corner. A first readback without that
 derate read the outputs up to 26.3 ps too optimistic at SS.
 
 The model interpolates its tables, so a few dozen ports read a little
@@ -483,27 +528,29 @@ What was checked
    * - Check (source)
      - Covered
      - Not covered
-   * - DRC (SO3)
+   * - DRC (SO4)
      - The kit's deck, 258 rules, on the routed GDS: 0 violations. The
-       78,398 markers of 13 rules that stock blocks break too are not judged.
+       78,632 markers of 13 rules that stock blocks break too are not judged.
      - The deck ran on 141 of the die's 704 windows, as the sign-off command
        draws them. The SRAM macros are black boxes, taken as their LEF pins.
-   * - LVS (SO3)
+   * - LVS (SO4)
      - ASAP7 has no LVS deck, so the sign-off command traces the GDS's metal
-       and vias to the cells' pins: 0 shorts, 0 of 110,559 nets open, every
+       and vias to the cells' pins: 0 shorts, 0 of 110,955 nets open, every
        one of the 1,403 ports labelled on its pin.
      - No device is extracted or compared. The SRAM macros are taken as their
        LEF pins.
-   * - Timing (SO3)
+   * - Timing (SO4)
      - Setup and hold in both modes at SS, TT and FF on extracted parasitics,
        with 5% OCV and 10% on the macros, port budgets and skew at the port
        registers
      - The SRAM macros have typical-only views, so every figure on a path
        through them is an estimate.
-   * - IR drop and power (SO3)
+   * - IR drop and power (SO4)
      - Static drop on both nets at TT, fed over the M7 pins, with the
        testbench's workload and the assumed macro power
-     - Feeding at the strap ends only, dynamic drop, glitch power
+     - The feeds that the chip can build, estimated only on SO3's layout and
+       power with ideal sources (runs/ir_feed.rst). Dynamic drop, glitch
+       power.
    * - Views readback (``make views``)
      - The LEF read by OpenROAD with the seven-layer technology LEF: size,
        every pin's side and layer, no pin under an obstruction, obstructions

@@ -30,9 +30,9 @@ clocked at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C). It holds 16 banks,
 12 register files and 28,570 flops after synthesis. The layout flow removes
 the 30 whose outputs nothing reads (the batch-end flag's ten pipeline stages in
 lanes 1 to 3, where only lane 0's copy is used), and keeps 28,540 as scan
-flops. The frozen RTL synthesizes to 82,167 standard
-cells, and the routed layout of run SO3, which passed the whole sign-off, holds
-107,004. Measured figures below name the run that gave them, and
+flops. The frozen RTL synthesizes to 84,487 standard
+cells, and the routed layout of run SO4, which passed the whole sign-off, holds
+107,401. Measured figures below name the run that gave them, and
 runs/README.rst lists the runs. A figure that rests on the SRAM macros'
 typical-only timing views (every path into or out of a macro) or on the
 assumed macro powers (power and IR drop) is an estimate and is marked as one.
@@ -309,7 +309,7 @@ engine* document). Measured on the RTL at ``LANES`` = 4:
 
    * - Figure
      - Unit testbench
-     - Tile testbench, run SO3
+     - Tile testbench, run SO4
      - Goal
    * - Peak, rows per lane per cycle
      - 1.000
@@ -330,7 +330,7 @@ engine* document). Measured on the RTL at ``LANES`` = 4:
 
 The unit testbench counts from the lane outputs and was run with three seeds
 (*Bucket engine* document, Measured results). The tile's testbench measures at
-the ports, in the sign-off command's bench check of run SO3. The bank write
+the ports, in the sign-off command's bench check of run SO4. The bank write
 cannot be seen there, so its latency is the end-to-end figure less the D that
 the unit testbench measured.
 
@@ -340,8 +340,8 @@ the bucket engine took about 47,300 of the tile's 81,455 cells, against the
 was synthesized alone with its own port buffers. The window of eight beats
 alone holds 4,096 data flops. With the output register's load mux, which keeps
 ``m_axis_tready`` out of every clock-gate enable, the frozen RTL synthesizes to
-82,195 cells with each of the 28 macros counted as one, of which the engine
-takes about 48,000 (run SO3's synthesis).
+84,515 cells with each of the 28 macros counted as one, of which the engine
+takes about 49,500 (run SO4's synthesis).
 
 The batch size matters. A batch of 4,096 rows would take about 1,219 + 576
 cycles and reach only about 0.57, which is why the figure is defined over a
@@ -459,13 +459,13 @@ Scan
 ====
 
 The design is fully scanned. Every flop becomes a scan flop, and the chains
-hold at most 2,000 flops each and do not mix clocks. In run SO3's layout
+hold at most 2,000 flops each and do not mix clocks. In run SO4's layout
 chains 0 to 15 hold the 28,259 flops on ``clk``, 1,754 to 1,767 a chain, and
 chain 16 the 281 flops on ``ring_clk``. The chains are stitched by location
 after a first global placement, and a chain never ends on the first stage of a
 synchronizer. Until they are stitched, ``scan_out`` is tied low in the RTL.
 Clock gates take ``scan_en`` on their test input. The SRAMs and register files
-are not scanned. The project's scan shift simulation of run SO3's routed
+are not scanned. The project's scan shift simulation of run SO4's routed
 netlist shifted a walking bit through all 17 chains without an error.
 
 
@@ -529,10 +529,10 @@ other cell, since the common two- and three-input gates of the library measure
 
 Slot assignment was the largest and least certain item, because its count
 came from a stand-in for the bucket table. Synthesis of the frozen RTL (run
-SO3's synthesis) gave the counts below, with each macro counted as one cell.
-Slot assignment came in under its budget, and the flush reader and output
-stage took nearly twice theirs, mostly for the window of eight beats. The 306
-clock gates are counted in their units.
+SO4's synthesis) gave the counts below, with each macro counted as one cell.
+Slot assignment came in 539 cells (2.5%) over its budget, and the flush reader
+and output stage took nearly twice theirs, mostly for the window of eight
+beats. The 306 clock gates are counted in their units.
 
 .. list-table::
    :header-rows: 1
@@ -544,46 +544,46 @@ clock gates are counted in their units.
      - Budget (cells)
    * - Search lanes with their splitter flops and 12 register files
      - 13,348
-     - 29,021
+     - 29,629
      - 27,100
    * - Input stage
      - 1,038
-     - 2,635
+     - 2,667
      - 1,000
    * - Slot assignment
      - 3,980
-     - 21,760
+     - 22,539
      - 22,000
    * - Lane queues and write registers
      - 3,492
-     - 7,367
+     - 7,439
      - 5,000
    * - Arbiter and bank selects with the 16 banks
      - 272
-     - 6,317
+     - 6,568
      - 6,000
    * - Flush reader, window and output stage
      - 5,583
-     - 12,570
+     - 12,903
      - 6,500
    * - Ring, configuration, counters, reset synchronizers and ports
      - 857
-     - 2,521
+     - 2,744
      - 3,000
    * - Bucket engine's own wiring
      -
-     - 4
+     - 26
      -
    * - Total
      - 28,570
-     - 82,195
+     - 84,515
      - about 72,000
 
-The cells take 13,854 um\ :sup:`2` after synthesis against the budget's 13,050.
-Scan flops, the clock tree, buffering and hold repair bring run SO3's routed
-layout to 107,004 cells and 18,298 um\ :sup:`2`. At most 28% of the cells may
-be SLVT, and LVT is not restricted. SLVT cells are 2.6% of the synthesized
-cells and 8.1% of the routed ones (run SO3).
+The cells take 13,954 um\ :sup:`2` after synthesis against the budget's 13,050.
+Scan flops, the clock tree, buffering and hold repair bring run SO4's routed
+layout to 107,401 cells and 18,446 um\ :sup:`2`. At most 28% of the cells may
+be SLVT, and LVT is not restricted. SLVT cells are 3.4% of the synthesized
+cells and 9.2% of the routed ones (run SO4).
 
 
 Floorplan
@@ -636,11 +636,15 @@ is the outline below.
    * - Core rows
      - 752 rows of 5,720 sites
    * - Utilization at the start of placement
-     - 62.7%
+     - 62.9% (run SO4)
+
+The fanout limit came after the freeze and added 100 um\ :sup:`2` of cells to
+the synthesis (13,954 um\ :sup:`2` in run SO4's synthesis), so placement now
+starts at 62.9% of the same core instead of 62.7%.
 
 Scan flops, the clock tree, buffering and hold repair then raise the cell area.
-In run SO3's routed layout the cells take 18,298 um\ :sup:`2`, and with the
-macros' 25,468 um\ :sup:`2` the core is 70.3% full.
+In run SO4's routed layout the cells take 18,446 um\ :sup:`2`, and with the
+macros' 25,468 um\ :sup:`2` the core is 70.5% full.
 
 Regions
 -------
@@ -715,16 +719,16 @@ not block the channels, so global placement may spread the logic next to the
 bank field into the west end of the horizontal channel. The first placed run's
 density map decided that the outline needed no more width at RTL freeze.
 
-The placer filled the regions differently from this plan. In run SO3's layout
+The placer filled the regions differently from this plan. In run SO4's layout
 the bank field spans x = 96.0 to 294.4 um with group channels of 16.1 um and a
 horizontal channel of 35 um, so the west is about 92 um wide and the east strip
 about 19 um. Counted from the cell positions in its routed DEF, the lanes, the
-input stage and the ring sit in the west as planned, and 89% of the bank
+input stage and the ring sit in the west as planned, and 87% of the bank
 selects' cells lie in the group channels. Slot assignment and the lane queues
-did not fit beside the lanes. Of slot assignment's cells, 45% lie in the
-horizontal channel, 34% in the east strip and 19% in the group channels, and
-the lane queues split about evenly between the horizontal channel and the
-group channels. The arbiter is one instance for all 16 banks, and 78% of its
+did not fit beside the lanes. Of slot assignment's cells, 41% lie in the
+horizontal channel, 35% in the east strip and 22% in the group channels, and
+of the lane queues' cells 56% lie in the horizontal channel and 42% in the
+group channels. The arbiter is one instance for all 16 banks, and 77% of its
 cells lie in the horizontal channel near the middle of the field.
 
 Tracks over the bank field
@@ -771,7 +775,7 @@ The flush reader's read selects gather in the middle of the field, so all four
 groups' read data run to them. With the changes in the routing record (M6 and
 M7 keep no capacity back for the detailed router, a die margin of 16 rows, a
 site of padding beside every cell and soft blockages at the ends of the group
-channels), the global routes have had no overflow since run F6, and run SO3's
+channels), the global routes have had no overflow since run F6, and run SO4's
 layout routed with no open net and no router violation.
 
 Pins
@@ -808,7 +812,7 @@ Clock tree
 ==========
 
 ``clk`` enters at the north edge and reaches 28,259 flops (scan flops of run
-SO3's routed layout), the 16 bank ``clk`` pins and the 12 register file
+SO4's routed layout), the 16 bank ``clk`` pins and the 12 register file
 ``rclk`` pins. ``ring_clk`` reaches 281 flops and the 12 ``wclk`` pins. Both
 trees must reach every flop and macro within 380 ps of insertion delay, with
 skew within 60 ps, because the neighbouring tiles exchange data with this tile
@@ -833,14 +837,14 @@ The tree is therefore built as follows:
 * Clock gates are copied so that each copy drives fewer registers and gets the
   clock later. The output stage's gate took ``m_axis_tready``, which is due
   345 ps after the registers' clock, and that path missed with one gate. The
-  306 gates of the synthesized netlist became 1,599 in run SO3's layout
-  (1,480 of the plain ``ICGx`` cells and 119 of the library's ``DC``
+  306 gates of the synthesized netlist became 1,750 in run SO4's layout
+  (1,620 of the plain ``ICGx`` cells and 130 of the library's ``DC``
   variants).
 * After the tree the constraints are read again with the tree built, so that
   port budgets count from the registers' mean arrival, and setup and hold are
   repaired. Hold buffers on the macro inputs come from that repair.
 
-The figures of run SO3's layout, from the project's clock report on extracted
+The figures of run SO4's layout, from the project's clock report on extracted
 wires, are in this table.
 
 .. list-table::
@@ -852,29 +856,29 @@ wires, are in this table.
      - Macros, least to most (ps)
      - Insertion, skew (ps)
    * - ``clk``, SS
-     - 267.4 to 304.1
-     - 276.9 to 302.4
-     - 304.1, 36.8
+     - 268.7 to 309.3
+     - 279.9 to 308.1
+     - 309.3, 40.6
    * - ``clk``, TT
-     - 206.2 to 240.3
-     - 212.5 to 236.3
-     - 240.3, 34.1
+     - 207.6 to 240.1
+     - 216.4 to 238.2
+     - 240.1, 32.5
    * - ``clk``, FF
-     - 171.2 to 204.7
-     - 176.8 to 200.4
-     - 204.7, 33.6
+     - 173.4 to 201.6
+     - 180.8 to 202.2
+     - 202.2, 28.8
    * - ``ring_clk``, SS
-     - 154.4 to 159.5
-     - 163.9 to 167.1
-     - 167.1, 12.7
+     - 135.7 to 145.2
+     - 145.3 to 154.5
+     - 154.5, 18.8
 
-The macros arrive 4 to 5 ps after the flops' mean on ``clk`` and 7 to 8 ps
+The macros arrive 7 to 8 ps after the flops' mean on ``clk`` and 6 to 10 ps
 after it on ``ring_clk``, not ahead of it as planned, and the flops spread over
-37 ps instead of 30. Both limits (380 ps and 60 ps) hold at every corner.
-Sign-off's clock check in run SO3 agrees on the skew of ``clk`` (36.8 ps at
-SS), puts every port register within 20.5 ps of the mean arrival, and finds a
-clock slew of at most 26.3 ps. Hold is met at the fast corner, with 9.4 ps of
-slack at worst in run SO3. The paths that end at a macro are timed on its
+41 ps instead of 30. Both limits (380 ps and 60 ps) hold at every corner.
+Sign-off's clock check in run SO4 agrees on the skew of ``clk`` (40.6 ps at
+SS), puts every port register within 13.7 ps of the mean arrival, and finds a
+clock slew of at most 26.0 ps. Hold is met at the fast corner, with 8.0 ps of
+slack at worst in run SO4. The paths that end at a macro are timed on its
 typical-only view with a 10% derate, so their slack is an estimate.
 
 
@@ -969,7 +973,7 @@ the layer's spacing. On M6 a 0.288 um strap blocks 6 of the 84 tracks in each
 5.4 um, 12 for the pair, and on M7 a 0.544 um strap blocks 10 of the 169 tracks
 in each 10.8 um, 20 for the pair. That is 14.2% of the M6 tracks and 11.9% of
 the M7 tracks (7.1% on M5), against the limit of 30% over the standard-cell
-rows, as the floorplan stage of run SO3 reported them. We keep most of the
+rows, as the floorplan stage of run SO4 reported them. We keep most of the
 tracks for signals, because the bank field depends on M6. The drop measured
 below leaves little room to thin the grid further.
 
@@ -1022,16 +1026,18 @@ For the dense cells we took twice the mean current density of the cells,
 2.0 uA/um\ :sup:`2`. The register file, at 0.5 mW over 234 um\ :sup:`2`, is
 the densest load, and the hand estimate's worst case was about 2.6 mV or 0.4%.
 
-Sign-off's static IR analysis in run SO3 found more than twice that, because
-the load is nearly four times larger. The workload run draws 205.5 mW at the
-typical corner, of which 146.7 mW is in the macros (what their Liberty views
-give plus the assumed 30 mW) and 58.8 mW in the cells. With each rail fed over
-its 29 M7 pin shapes, the worst drop is 6.47 mV (0.92%) on VDD and 6.34 mV
+Sign-off's static IR analysis in run SO4 found more than twice that, because
+the load is nearly four times larger. The workload run draws 207.0 mW at the
+typical corner, of which 146.8 mW is in the macros (what their Liberty views
+give plus the assumed 30 mW) and 60.2 mW in the cells. With each rail fed over
+its 29 M7 pin shapes, the worst drop is 6.48 mV (0.93%) on VDD and 6.35 mV
 (0.91%) on VSS, both at lane 3's level 6 register file. That is inside the
-limit of 3% and inside the tile's 1%, with 0.5 mV to spare. Both the power and
-the drop are estimates, because the macros' power rests on their typical-only
-views and the assumed figures. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+limit of 3% and inside the tile's 1%, with 0.5 mV to spare. The chip cannot
+feed the straps over their whole length, and the feeds that it can build give
+the tile more than its 1% (*rp_tile integration* document, Power). Both the
+power and the drop are estimates, because the macros' power rests on their
+typical-only views and the assumed figures. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 
 Technology
@@ -1057,14 +1063,14 @@ testbench is written from the interface document. The *Design review* document
 names the testbench run, planted fault or check that covers each case of the
 review.
 
-The whole sign-off run SO3 judged the routed layout and gave these results.
+The whole sign-off run SO4 judged the routed layout and gave these results.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Check
-     - Result in run SO3
+     - Result in run SO4
    * - Testbench, 12 runs on the RTL
      - all pass
    * - The same runs on the synthesized and the routed netlist
@@ -1078,11 +1084,11 @@ The whole sign-off run SO3 judged the routed layout and gave these results.
    * - Equivalence of RTL, synthesized and routed netlists
      - proved with ``scan_en`` at 0, 28,540 registers and 686 outputs
    * - Setup slack, functional mode, SS, TT and FF
-     - +1.1, +95.7 and +139.0 ps
+     - +18.4, +105.2 and +143.0 ps
    * - Hold slack, both modes, SS, TT and FF
-     - +25.2, +14.9 and +9.4 ps
+     - +20.1, +14.1 and +8.0 ps
    * - Setup slack, scan shift mode, SS
-     - +299.2 ps
+     - +355.2 ps
    * - DRC
      - 0 violations in 141 of the die's 704 windows
    * - Project's own checks (clock report, scan shift, four-state reset
@@ -1092,8 +1098,8 @@ The whole sign-off run SO3 judged the routed layout and gave these results.
 The worst setup path at SS runs from ``m_axis_tready`` to the output register
 and touches no macro. Paths into and out of the macros rest on their
 typical-only views, so their slack is an estimate. The DRC deck ran on the
-windows that the command drew, not on the whole die, and 78,398 markers in 13
-rules that stock blocks also break were not judged. Neither the Liberty views
-nor the constraints of run SO3 limit fanout, so fanout was not checked. The
-one surviving control mutant, in the flush reader, is explained in
-runs/README.rst and was not proved harmless.
+windows that the command drew, not on the whole die, and 78,632 markers in 13
+rules that stock blocks also break were not judged. Both modes' constraints
+limit fanout to 30, and the electrical check of run SO4 found no pin over it at
+any corner (30 loads at worst). The one surviving control mutant, in the flush
+reader, is explained in runs/README.rst and was not proved harmless.

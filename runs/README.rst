@@ -5,8 +5,11 @@ Each row is a run that decided something. The records beside this file give the
 cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``LANES``), ``placement_first.rst`` (first floorplans and placements) and
 ``routing_first.rst`` (clock tree, routing and the ECO), ``signoff_first.rst`` and
-``signoff_second.rst`` and ``signoff_final.rst`` (the whole sign-off runs) and ``own_checks.rst`` (the
-project's own checks on bad inputs). WNS is setup at SS and
+``signoff_second.rst``, ``signoff_final.rst`` and ``signoff_so4.rst`` (the whole
+sign-off runs), ``closure_fanout.rst`` (the fanout limit and the setup margin),
+``paths.rst`` (SO4's worst paths by class, generated), ``ir_feed.rst`` (IR drop
+for the feeds a chip can build) and ``own_checks.rst`` (the project's own checks
+on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
 after it on extracted wires. Overflow is in global-route tracks over the
@@ -34,6 +37,8 @@ SO3    clean checkout, whole run, faults planted  sign-off        +1.1      0   
 FO1    fanout limit of 30 in both modes           ECO             +2.1      0          +7.5      0         0      107,320   44,027
 FO1s   FO1, sign-off timing group alone           sign-off        +3.5      0          +7.5      n/a       n/a    107,320   n/a
 FO2    FO1 with 15 ps of setup margin in repair   ECO             +15.4     0          +8.0      0         0      107,401   44,148
+SO4a   clean checkout of 5c38af6, make signoff    own checks      n/a       n/a        n/a       n/a       n/a    107,401   n/a
+SO4    clean checkout of 64293c8, make signoff    sign-off        +18.4     0          +8.0      0         0      107,401   43,914
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -58,8 +63,16 @@ CI2 is CI's flow on a clean checkout of commit aa8232c, with the outline fixed a
 RTL freeze. It rebuilt the routed DEF of SO2, byte for byte. SO3 is the
 sign-off command's whole run from another clean checkout (commit 026ca4b), after
 ``make own-checks`` there, with the design-review faults planted
-(``signoff_final.rst``). It gave SIGNOFF PASS on the same DEF as SO2. The
-README's figures come from SO3.
+(``signoff_final.rst``). It gave SIGNOFF PASS on the same DEF as SO2.
+
+FO1 and FO2 add the fanout limit and the setup margin (``closure_fanout.rst``).
+SO4a, the first ``make signoff`` of that layout, stopped in the own checks on
+the views readback's hold bound. SO4 is ``make signoff`` with ``--record`` from
+a clean checkout of commit 64293c8: the own checks passed and the sign-off
+command gave SIGNOFF PASS under the limits with the die-area goal and the
+fanout limit judged (``signoff_so4.rst``), on FO2's DEF byte for byte. Its area
+is sign-off's cell area, 18,446 um\ :sup:`2`, plus the macros. The README's
+figures come from SO4.
 
 Mutants
 -------

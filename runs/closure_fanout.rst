@@ -13,7 +13,7 @@ Fanout limit (FO1)
 ------------------
 
 Synthesis reads the functional constraints, so it mapped to the limit too. It
-gave 84,515 cells against 82,167 and left 256 nets that drive many register
+gave 84,487 standard cells against 82,167 and left 256 nets that drive many register
 data or enable pins to the layout, which buffers them. The design repair after
 placement then found the nets above 30 and fixed them by location::
 
@@ -54,7 +54,7 @@ Setup at SS (func)                +1.1      +3.5      +18.4
 Hold at FF (func)                 +9.4      +7.5      +8.0
 Setup endpoints under 10 ps       36        2         0
 Setup endpoints under 25 ps       455       94        4
-Synthesized cells                 82,167    84,515    84,515
+Synthesized cells                 82,167    84,487    84,487
 Placed cells                      107,004   107,320   107,401
 SLVT share of the cells           8.1%      9.4%      9.2%
 Worst fanout                      65        30        30
