@@ -8,41 +8,53 @@ banks, and sends each full bucket out as four 512-bit beats with the bucket
 number in `tuser`. Splitters, batch control and counters sit on a 96-bit
 register ring with its own 100 MHz clock. The tile is one flat block on ASAP7
 with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
-0.63 V, 100 C), with about 82,000 synthesized cells and 28 SRAM macros.
+0.63 V, 100 C), with about 84,500 synthesized cells and 28 SRAM macros.
 
-![Routed layout, run SO3](runs/layout_routed.png)
+![Routed layout, run SO4](runs/layout_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit `64293c8`. A whole `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of that commit rebuilt the tile from the RTL to GDS, passed
+the project's own checks, including `make views` with the readback of every
+view, and gave SIGNOFF PASS from the sign-off command (run SO4, record in
+`runs/signoff_so4.rst`, figures in `runs/signoff.csv`). The figures below come
+from that run and that checkout. Timing rests on the SRAM macros' typical-only
+views (derated 10%), so its figures are estimates, and so are power and IR
+drop, whose macro power is what their Liberty and the specification's IR
+assumption give.
+
+`make views` hands over, in `build/layout/views`: the GDS (cells and macros
+merged, nothing above M7), the LEF abstract, Liberty at SS, TT and FF, the
+routed netlist, SPEF, and plain SDC of the `func` and `shift` modes. The chip
+team's notes are in `doc/integration.rst`. Later work keeps `make signoff`
+working at the release commit; an ECO or a derivative gets its own sign-off
+configuration.
 
 ## Targets and results
 
-Signed off: the sign-off command's whole run from a clean checkout of commit
-`026ca4b` gave SIGNOFF PASS (run SO3 in [runs/README.rst](runs/README.rst),
-record in `runs/signoff_final.rst`), after the project's own checks had passed
-in the same checkout. The figures below come from that run and that checkout.
-Timing rests on the SRAM macros' typical-only views (derated 10%), so its
-figures are estimates, and so are power and IR drop, whose macro power is what
-their Liberty and the specification's IR assumption give.
-
-| Target | Limit | Result |
+| Target | Limit | Result (run SO4) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +1.1 ps at SS, +95.7 at TT, +139.0 at FF (sign-off, extracted) |
-| Hold, also at the fast corner | 8 ps uncertainty | hold slack +9.4 ps at FF, +14.9 at TT, +25.2 at SS, in both modes |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +18.4 ps at SS, +105.2 at TT, +143.0 at FF (sign-off, extracted) |
+| Hold, also at the fast corner | 8 ps uncertainty | hold slack +8.0 ps at FF, +14.1 at TT, +20.1 at SS, in both modes |
 | Register ring clock | 100 MHz, asynchronous | met; every crossing listed and passed (`crossings`) |
-| Scan shift | 100 MHz | setup slack +299 ps at SS, hold as above |
+| Scan shift | 100 MHz | setup slack +355.2 ps at SS, hold as above |
 | Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; `sdc`, `constrained` and `clocks` pass |
-| Clock insertion delay | at most 380 ps | clk 304.1 ps at SS, ring_clk 167.1 ps (project's clock report) |
-| Clock skew | within 60 ps | clk 36.8 ps at SS, 34.1 at TT, 33.6 at FF; ring_clk 12.7 ps |
-| SLVT share | at most 28% of cells | 8.1% of the routed layout's 107,004 cells |
+| Clock insertion delay | at most 380 ps | clk 309.3 ps at SS, ring_clk 154.5 ps (project's clock report) |
+| Clock skew | within 60 ps | clk 40.6 ps at SS, 32.5 at TT, 28.8 at FF; ring_clk 18.8 ps |
+| Fanout | 30, derived in `doc/spec.rst` (Electrical limits) | worst 30 in both modes at every corner (`electrical`) |
+| SLVT share | at most 28% of cells | 9.2% of the routed layout's 107,401 cells |
 | Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
-| Clock gating | throughout | 306 clock gates after synthesis, 1,480 in the routed netlist once the tree builder has copied them |
-| Outline | 1.5 by 1, 63% start | die 317.52 x 211.68 um, core 308.88 x 203.04 um, 62.7% at the start, fixed at RTL freeze |
+| Clock gating | throughout | 306 clock gates after synthesis, 1,750 in the routed netlist once the tree builder has copied them |
+| Outline | 1.5 by 1, 63% start; die area at most 67,213 um2 | die 317.52 x 211.68 um (67,212.6 um2, `goals`), core 308.88 x 203.04 um, fixed at RTL freeze |
 | Layers | M1 to M7 only | nothing above M7; router 0 markers, DRC deck 0 violations |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | M6 14.2%, M7 11.9% |
-| Static IR drop | within 3% a rail | 0.92% (6.5 mV) on the worse rail, fed over the M7 pins |
+| Static IR drop | within 3% a rail | 0.93% (6.48 mV) on the worse rail fed over the whole M7 pins (sign-off); 2.6% with M7 bumps every 50 um, 11.7% from the strap ends (`runs/ir_feed.rst`, run SO3's layout) |
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
-| Size | about 80,000 cells, 28 macros | 82,167 synthesized cells at LANES = 4, 28 macros |
-| Power | none stated | 205.5 mW on the workload at TT, 146.7 mW of it in the macros |
+| Size | about 80,000 cells, 28 macros | 84,487 synthesized cells at LANES = 4, 28 macros |
+| Power | none stated | 207.0 mW on the workload at TT, 146.8 mW of it in the macros |
 
 ## What is closed and what is open
 
@@ -50,45 +62,63 @@ RTL freeze is declared at commit `98ef887`, the last change to `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test, and the
 outline above is fixed with it (`doc/spec.rst`, Outline).
 
-The whole sign-off run SO3 passed every check (29 passed, the rest with
-nothing to judge), with the design-review faults planted and caught, and
-`signoff/pending` lists nothing. Runs SO1 and SO2 before it are recorded in
-`runs/signoff_first.rst` and `runs/signoff_second.rst`.
-
 Closed, each on the runs named above:
 
-* The whole sign-off run, SIGNOFF PASS, and its figures in `runs/signoff.csv`.
+* The whole sign-off run SO4, SIGNOFF PASS under the complete limits (the die
+  area goal and the fanout limit judged), with the design-review faults planted
+  and caught, and its figures in `runs/signoff.csv`. `signoff/pending` lists
+  nothing.
+* The fanout limit of 30, derived in the specification, set in both modes'
+  constraints and repaired to in the flow; and 15 ps of setup margin in the
+  flow's repair, which took sign-off's setup slack at SS from +1.1 ps (SO3) to
+  +18.4 ps (`runs/closure_fanout.rst`).
+* The path record (`runs/paths.rst`, generated from SO4 by `make
+  path-record`): the worst setup paths at SS and hold paths at FF by class,
+  with the endpoints within 10 and 25 ps of failing and what limits each class.
 * The specification (`doc/`), the reference model and the two Murphi models of
   the bucket protocol, which find no error and catch planted faults.
 * RTL at full size, four lanes, with the self-checking testbench's twelve runs
   passing in both simulators, 100% line and branch coverage, and the mutant
-  bars met at three draws.
+  bars met at three draws. Two survivors are now caught by rules that the
+  documents state (round robin at a bank, the idle output register).
 * Synthesis proved equal to the RTL, and the routed netlist proved equal to the
   synthesized one in CI, register by register (`tools/README.rst`).
-* The layout placed, clock-tree built and routed on M1 to M7 with no overflow,
-  no router marker and positive slack at every corner, with its GDS, DEF,
-  netlist, SPEF, LEF and Liberty views at SS, TT and FF (`make views`).
+* The hand-off views, read back as the chip would read them, and the
+  integration notes for the chip team (`doc/integration.rst`).
 * The project's own checks, in CI and in `make signoff`: floorplan, pin sides,
   macros and scan targets, insertion delay and skew at three corners, the scan
   shift of all 17 chains, the four-state reset check, routed slack, router DRC
-  and antennas, SLVT share and the views. Each was seen to fail on a bad input
-  (`runs/own_checks.rst`).
+  and antennas, SLVT share and the views with their readback. Each was seen to
+  fail on a bad input (`runs/own_checks.rst`).
 * The tile is one flat level, so flat timing across a hierarchy does not apply.
 
 Open, and known weaknesses:
 
-* The plan's clock budget (macros about 25 ps ahead of the flops, flops within
-  15 ps of their mean) is not met. The macros come 4 to 5 ps after the flops'
-  mean and the flops spread over 37 ps, inside the limits of 380 and 60 ps
-  (`doc/spec.rst`, Clock tree, gives the trials).
-* Setup at SS has 1.1 ps of slack in sign-off, and sustained throughput 2%
-  over its goal (0.820 against 0.8).
-* Mutant survivors (one at the default draw, five at each of two others) are
-  read and explained in `runs/README.rst`; no test at the ports can catch them,
-  and none was proved equivalent.
+* Static IR drop. Sign-off feeds each supply over the whole length of its M7
+  pins (0.93% (6.48 mV)), which a chip with no layer above M7 cannot build. On run SO3's
+  layout, which has the same grid, our own analysis gives the tile 1.4% with M7
+  bumps every 25 um on every strap, 2.6% at 50 um and 11.7% from the strap ends
+  alone (`runs/ir_feed.rst`). No buildable feed keeps the tile within the 1%
+  share of the 3% that the integration notes first gave it, so the chip's
+  bump plan and the split must be agreed, or the M7 grid made stronger (it
+  uses 11.9% of the tracks against 30%). Not done in this release.
+* The plan's clock budget (macros about 25 ps ahead of the flops) is not met:
+  the macros come 7.9 ps after the flops' mean at SS. The slacks that the
+  budget was meant to protect are met without it (`doc/design_review.rst`,
+  DR-13).
+* Mutant survivors (one at the default draw, four at each of two others) are
+  read and explained in `runs/README.rst`; none was proved equivalent.
+* Sustained throughput is 2.5% over its goal (0.820 against 0.8), on one seed.
+* The worst setup paths are the port paths of `m_axis_tready` and
+  `s_axis_tlast`, which use their port's whole budget and then drive a wide
+  register's load in the same cycle. That is the RTL's structure, left frozen.
+* The layout removes 30 flops of the RTL that nothing reads (the batch-end
+  flag's stages in lanes 1 to 3), left in the frozen RTL.
 * The power-up order of the two resets is an integration rule
   (`doc/integration.rst`, Resets), not enforced by the tile.
-* The sign-off DRC deck ran on 141 of the die's 704 windows, as the command
+* The Liberty views read up to 3.1 ps optimistic in hold at a few ports, and
+  the chip keeps 5 ps of hold margin at the tile's ports for it.
+* The sign-off DRC deck ran on 141 of 704 of the die's windows, as the command
   draws them.
 
 ## Building and testing
@@ -112,9 +142,10 @@ negative slack that `signoff/pending` does not list. Other targets:
 | `make synth` | synthesis at SS, netlist in `build/synth/rp_tile.v` |
 | `make layout-place`, `layout-route`, `layout-final` | the layout flow by stage, databases in `build/layout/` |
 | `make early` | the sign-off command's early run on the placed layout |
-| `make views` | the hand-off views in `build/layout/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views in `build/layout/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of both modes) and their readback in fresh timer sessions |
 | `make own-checks` | the project's own checks of the routed layout (routed slack, SLVT share, floorplan and scan, clock insertion and skew, scan shift, four-state reset, both equivalence proofs, views) |
-| `make signoff` | the layout from a clean checkout, the own checks, then the whole sign-off run |
+| `make signoff` | the layout from a clean checkout, the own checks, then the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars) |
+| `make path-record` | `runs/paths.rst`, the worst paths of the last whole sign-off run by class |
 | `make model` | the Murphi models of the bucket protocol (outside CI) |
 
 The project needs the machine's `signoff` command (the project's sign-off),
