@@ -95,8 +95,8 @@ Closed, each on the runs named above:
 Open, and known weaknesses:
 
 * Static IR drop. Sign-off feeds each supply over the whole length of its M7
-  pins (0.93% (6.48 mV)), which a chip with no layer above M7 cannot build. On run SO3's
-  layout, which has the same grid, our own analysis gives the tile 1.4% with M7
+  pins (0.93%, 6.48 mV), which a chip with no layer above M7 cannot build. On
+  run SO3's layout, which has the same grid, our own analysis gives the tile 1.4% with M7
   bumps every 25 um on every strap, 2.6% at 50 um and 11.7% from the strap ends
   alone (`runs/ir_feed.rst`). No buildable feed keeps the tile within the 1%
   share of the 3% that the integration notes first gave it, so the chip's
@@ -118,7 +118,7 @@ Open, and known weaknesses:
   (`doc/integration.rst`, Resets), not enforced by the tile.
 * The Liberty views read up to 3.1 ps optimistic in hold at a few ports, and
   the chip keeps 5 ps of hold margin at the tile's ports for it.
-* The sign-off DRC deck ran on 141 of 704 of the die's windows, as the command
+* The sign-off DRC deck ran on 141 of the die's 704 windows, as the command
   draws them.
 
 ## Building and testing
