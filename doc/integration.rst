@@ -12,8 +12,7 @@ fixed at RTL freeze.
 The figures below come from the routed layout that the whole sign-off run SO4
 (commit 64293c8) passed. Each names its source: the SO4 report, the project's
 clock report on that layout, or the readback that ``make views`` runs on the
-views written from it. Only the IR drop of the feeds that the chip can build
-(see `Power`_) was analysed on the layout of run SO3, which has the same grid.
+views written from it.
 Timing rests on the SRAM macros' typical-only views, so its figures are
 estimates.
 
@@ -316,13 +315,12 @@ build, because it has no layer above M7. It can reach a strap only by bumps or
 pad openings on M7 over the tile, or at the strap's north and south ends from
 its own M7.
 
-The tile's drop for those feeds was estimated on the layout of run SO3, whose
-special nets are the same as SO4's byte for byte, with SO3's power of each
-instance on the same workload (205.5 mW, runs/ir_feed.rst). Every strap of the
-net gets ideal sources, so the resistance of the chip's bumps, vias and wires
-comes on top.
+The tile's drop for those feeds was estimated on the layout of run SO4, with
+SO4's power of each instance on the same workload (207.0 mW, runs/ir_feed.rst).
+Every strap of the net gets ideal sources, so the resistance of the chip's
+bumps, vias and wires comes on top.
 
-.. list-table:: Tile's static drop by feed (runs/ir_feed.rst, layout of run SO3)
+.. list-table:: Tile's static drop by feed (runs/ir_feed.rst, layout of run SO4)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -330,29 +328,26 @@ comes on top.
      - ``VDD``
      - ``VSS``
    * - Whole length of the M7 pin, as sign-off feeds it
-     - 6.46 mV, 0.92%
-     - 6.34 mV, 0.91%
+     - 6.48 mV, 0.93%
+     - 6.35 mV, 0.91%
    * - Points every 25 um along y, 8 a strap
-     - 10.03 mV, 1.43%
-     - 10.12 mV, 1.45%
+     - 10.22 mV, 1.46%
+     - 10.30 mV, 1.47%
    * - Points every 50 um along y, 4 a strap
-     - 17.86 mV, 2.55%
-     - 18.01 mV, 2.57%
+     - 18.80 mV, 2.69%
+     - 18.93 mV, 2.70%
    * - Points every 100 um along y, 2 a strap
-     - 43.07 mV, 6.15%
-     - 42.86 mV, 6.12%
-   * - North and south ends, all 116
-     - 81.97 mV, 11.71%
-     - 81.96 mV, 11.71%
-   * - The 113 ends open in run SO3's layout
-     - 82.05 mV, 11.72%
-     - 81.99 mV, 11.71%
+     - 42.10 mV, 6.01%
+     - 42.61 mV, 6.09%
+   * - The north and south ends, all but three
+     - 82.78 mV, 11.83%
+     - 82.73 mV, 11.82%
 
 None of the feeds that the chip can build keeps the tile within its 1%. The
 ends alone take nearly four times the whole 3%, because each strap is
 0.544 um wide and 203 um long, about 370 squares of M7, with only the narrow
-M5 straps in parallel. Bumps on every strap at 50 um leave the chip 0.4%, and
-even at 25 um the tile takes 1.4%. The tile meets its share only if the chip
+M5 straps in parallel. Bumps on every strap at 50 um leave the chip 0.3%, and
+even at 25 um the tile takes 1.5%. The tile meets its share only if the chip
 lands bumps on every strap at well under 25 um, or if the grid gets stronger or
 the split between chip and tile changes.
 
@@ -363,8 +358,8 @@ at x = 201.536 um. On ``VSS`` they block both ends of the strap at
 x = 276.048 um, the north ends of those at x = 178.848, 189.648 and
 254.448 um, and the south ends of those at x = 232.848, 243.648 and
 286.848 um. The LEF view opens the other ends' columns (see `Edges and
-routing`_). The feed record analysed the 113 ends open in run SO3's layout,
-not these 105.
+routing`_). The feed record left out three ends, not these eleven; on run
+SO3's layout, three ends more or less changed the drop by under 0.1 mV.
 
 Of the 207.0 mW, 146.8 mW is in the macros. That is what their Liberty views
 give, plus the specification's assumption of 1.5 mW for each of the 16 banks
@@ -548,8 +543,8 @@ What was checked
    * - IR drop and power (SO4)
      - Static drop on both nets at TT, fed over the M7 pins, with the
        testbench's workload and the assumed macro power
-     - The feeds that the chip can build, estimated only on SO3's layout and
-       power with ideal sources (runs/ir_feed.rst). Dynamic drop, glitch
+     - The feeds that the chip can build, estimated by our own analysis with
+       ideal sources (runs/ir_feed.rst). Dynamic drop, glitch
        power.
    * - Views readback (``make views``)
      - The LEF read by OpenROAD with the seven-layer technology LEF: size,

@@ -71,6 +71,38 @@ even at 25 um the tile takes 1.4%. The tile meets its share only if the chip
 lands bumps on every strap at well under 25 um, or if the grid gets stronger or
 the split between chip and tile changes.
 
+Run SO4's layout
+----------------
+
+The same script then ran on the layout that run SO4 signed off (DEF SHA-256
+beginning 2b94a093) with SO4's own powers of each instance (207.0 mW with the
+macros), one case a session::
+
+  IR_DEF=build/layout/rp_tile_final.def IR_POWER=build/signoff/full/power/instances.tsv \
+  IR_OUT=out/bumps50 IR_CASES=bumps50 openroad -exit -no_init -threads 1 scripts/ir_feed.tcl
+
+==========  ===============================================  ==========  ==========  ==============================================
+Case        Feed on every strap of the net                   VDD drop    VSS drop    Worst pin (x, y in um)
+==========  ===============================================  ==========  ==========  ==============================================
+pins        whole length of the M7 pin (SO4's set-up)        6.48 mV     6.35 mV     lane 3 level-6 register file (67.1, 25.2),
+                                                             0.93%       0.91%       both nets
+bumps25     points every 25 um along y, 8 a strap            10.22 mV    10.30 mV    lane 3 level-6 register file (67.1, 25.2),
+                                                             1.46%       1.47%       both nets
+bumps50     points every 50 um along y, 4 a strap            18.80 mV    18.93 mV    lane 1 level-6 register file (67.1, 144.2),
+                                                             2.69%       2.70%       both nets
+bumps100    points every 100 um along y, 2 a strap           42.10 mV    42.61 mV    cells near (61.4, 197.9), 10 um from the
+                                                             6.01%       6.09%       north end of the straps
+ends_open   every end but the three that SO3's layout        82.78 mV    82.73 mV    lane 1 level-5 register file (42.6, 144.2),
+            blocked, 57 on VDD and 56 on VSS                 11.83%      11.82%      both nets
+==========  ===============================================  ==========  ==========  ==============================================
+
+The whole-length case equals SO4's sign-off figures (6.48 and 6.35 mV) to the
+0.01 mV shown. The other cases move by less than 0.15 points of the supply from
+SO3's. The script names the blocked ends by hand, and they are still SO3's
+three, while SO4's LEF view opens only 105 of the 116 ends (*rp_tile
+integration* document, Power). On SO3's layout all 116 ends against 113
+changed the drop by less than 0.1 mV, so we did not run SO4's 105.
+
 Checks on bad inputs
 --------------------
 
@@ -94,5 +126,5 @@ Not analysed
   bump phase was run (half a pitch from the south end).
 - Dynamic drop, electromigration, corners other than TT and workloads other than
   SO3's.
-- The rebuilt layout with its own power. Its grid is the same, so the figures
-  should hold to within the shift of cell power, but that was not run.
+- Other bump phases and pad shapes on SO4's layout, and the 105 ends that its
+  LEF view opens.

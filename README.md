@@ -49,7 +49,7 @@ configuration.
 | Outline | 1.5 by 1, 63% start; die area at most 67,213 um2 | die 317.52 x 211.68 um (67,212.6 um2, `goals`), core 308.88 x 203.04 um, fixed at RTL freeze |
 | Layers | M1 to M7 only | nothing above M7; router 0 markers, DRC deck 0 violations |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | M6 14.2%, M7 11.9% |
-| Static IR drop | within 3% a rail | 0.93% (6.48 mV) on the worse rail fed over the whole M7 pins (sign-off); 2.6% with M7 bumps every 50 um, 11.7% from the strap ends (`runs/ir_feed.rst`, run SO3's layout) |
+| Static IR drop | within 3% a rail | 0.93% (6.48 mV) on the worse rail fed over the whole M7 pins (sign-off); 2.7% with M7 bumps every 50 um, 11.8% from the strap ends (own analysis, `runs/ir_feed.rst`) |
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
@@ -95,10 +95,10 @@ Closed, each on the runs named above:
 Open, and known weaknesses:
 
 * Static IR drop. Sign-off feeds each supply over the whole length of its M7
-  pins (0.93%, 6.48 mV), which a chip with no layer above M7 cannot build. On
-  run SO3's layout, which has the same grid, our own analysis gives the tile 1.4% with M7
-  bumps every 25 um on every strap, 2.6% at 50 um and 11.7% from the strap ends
-  alone (`runs/ir_feed.rst`). No buildable feed keeps the tile within the 1%
+  pins (0.93%, 6.48 mV), which a chip with no layer above M7 cannot build. Our
+  own analysis of SO4's layout gives the tile 1.5% with M7 bumps every 25 um
+  on every strap, 2.7% at 50 um and 11.8% from the strap ends alone
+  (`runs/ir_feed.rst`). No buildable feed keeps the tile within the 1%
   share of the 3% that the integration notes first gave it, so the chip's
   bump plan and the split must be agreed, or the M7 grid made stronger (it
   uses 11.9% of the tracks against 30%). Not done in this release.
