@@ -5,8 +5,8 @@ Each row is a run that decided something. The records beside this file give the
 cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``LANES``), ``placement_first.rst`` (first floorplans and placements) and
 ``routing_first.rst`` (clock tree, routing and the ECO), ``signoff_first.rst`` and
-``signoff_second.rst``, ``signoff_final.rst`` and ``signoff_so4.rst`` (the whole
-sign-off runs), ``closure_fanout.rst`` (the fanout limit and the setup margin),
+``signoff_second.rst``, ``signoff_final.rst``, ``signoff_so4.rst`` and
+``signoff_so5.rst`` (the whole sign-off runs), ``closure_fanout.rst`` (the fanout limit and the setup margin),
 ``paths.rst`` (SO4's worst paths by class, generated), ``ir_feed.rst`` (IR drop
 for the feeds a chip can build) and ``own_checks.rst`` (the project's own checks
 on bad inputs). WNS is setup at SS and
@@ -39,6 +39,7 @@ FO1s   FO1, sign-off timing group alone           sign-off        +3.5      0   
 FO2    FO1 with 15 ps of setup margin in repair   ECO             +15.4     0          +8.0      0         0      107,401   44,148
 SO4a   clean checkout of 5c38af6, make signoff    own checks      n/a       n/a        n/a       n/a       n/a    107,401   n/a
 SO4    clean checkout of 64293c8, make signoff    sign-off        +18.4     0          +8.0      0         0      107,401   43,914
+SO5    85d71b3, make signoff with release bars    sign-off        +18.4     0          +8.0      0         0      107,401   43,914
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -71,8 +72,11 @@ the views readback's hold bound. SO4 is ``make signoff`` with ``--record`` from
 a clean checkout of commit 64293c8: the own checks passed and the sign-off
 command gave SIGNOFF PASS under the limits with the die-area goal and the
 fanout limit judged (``signoff_so4.rst``), on FO2's DEF byte for byte. Its area
-is sign-off's cell area, 18,446 um\ :sup:`2`, plus the macros. The README's
-figures come from SO4.
+is sign-off's cell area, 18,446 um\ :sup:`2`, plus the macros. SO5 is ``make
+signoff`` with the sign-off command's release bars on commit 85d71b3, which adds
+SO4's recorded figures. It passed every check, its figures equal to SO4's
+(``signoff_so5.rst``), and 85d71b3 is release 1.0. The README's figures come
+from SO4 and SO5.
 
 Mutants
 -------

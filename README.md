@@ -14,15 +14,19 @@ with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
 
 ## Release 1.0
 
-Release 1.0 is commit `64293c8`. A whole `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit rebuilt the tile from the RTL to GDS, passed
-the project's own checks, including `make views` with the readback of every
-view, and gave SIGNOFF PASS from the sign-off command (run SO4, record in
-`runs/signoff_so4.rst`, figures in `runs/signoff.csv`). The figures below come
-from that run and that checkout. Timing rests on the SRAM macros' typical-only
-views (derated 10%), so its figures are estimates, and so are power and IR
-drop, whose macro power is what their Liberty and the specification's IR
-assumption give.
+Release 1.0 is commit `85d71b3`. A checkout made clean at `1622753`, one commit
+earlier with the same build inputs, rebuilt the tile from the RTL to GDS in
+`make own-checks`. Moved to `85d71b3`, it ran `make signoff
+SIGNOFF_FLAGS=--release`, which passed the project's own checks, including
+`make views` with the readback of every view, and gave SIGNOFF PASS under the
+sign-off command's release bars, with nothing open and every recorded figure
+matched (run SO5, `runs/signoff_so5.rst`). The recorded
+figures come from run SO4, the same `make signoff` with `--record` from a clean
+checkout of `64293c8` (`runs/signoff_so4.rst`), which judged the same routed
+DEF byte for byte. The figures below come from those runs. Timing rests on the
+SRAM macros' typical-only views (derated 10%), so its figures are estimates,
+and so are power and IR drop, whose macro power is what their Liberty and the
+specification's IR assumption give.
 
 `make views` hands over, in `build/layout/views`: the GDS (cells and macros
 merged, nothing above M7), the LEF abstract, Liberty at SS, TT and FF, the
@@ -33,7 +37,7 @@ configuration.
 
 ## Targets and results
 
-| Target | Limit | Result (run SO4) |
+| Target | Limit | Result (runs SO4 and SO5) |
 | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +18.4 ps at SS, +105.2 at TT, +143.0 at FF (sign-off, extracted) |
 | Hold, also at the fast corner | 8 ps uncertainty | hold slack +8.0 ps at FF, +14.1 at TT, +20.1 at SS, in both modes |
@@ -64,10 +68,10 @@ outline above is fixed with it (`doc/spec.rst`, Outline).
 
 Closed, each on the runs named above:
 
-* The whole sign-off run SO4, SIGNOFF PASS under the complete limits (the die
-  area goal and the fanout limit judged), with the design-review faults planted
-  and caught, and its figures in `runs/signoff.csv`. `signoff/pending` lists
-  nothing.
+* The whole sign-off runs SO4 and SO5, SIGNOFF PASS under the complete limits
+  (the die area goal and the fanout limit judged) and, in SO5, the release
+  bars, with the design-review faults planted and caught, and the figures in
+  `runs/signoff.csv`. `signoff/pending` lists nothing.
 * The fanout limit of 30, derived in the specification, set in both modes'
   constraints and repaired to in the flow; and 15 ps of setup margin in the
   flow's repair, which took sign-off's setup slack at SS from +1.1 ps (SO3) to
