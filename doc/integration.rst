@@ -10,7 +10,8 @@ routes around the tile and never over it. The outline is 317.52 x 211.68 um,
 fixed at RTL freeze.
 
 The figures below come from the routed layout that the whole sign-off run SO4
-(commit 64293c8) passed. Each names its source: the SO4 report, the project's
+(commit 64293c8) passed, and that the release run SO5 (commit 85d71b3, release
+1.0) passed again with the release bars. Each names its source: the SO4 report, the project's
 clock report on that layout, or the readback that ``make views`` runs on the
 views written from it.
 Timing rests on the SRAM macros' typical-only views, so its figures are
