@@ -57,8 +57,10 @@ signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 SIGNOFF_WHOLE_CORES ?= 4
 
-# A release run takes SIGNOFF_FLAGS='--release --record': the release bars,
-# and the run's figures written to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars and compares the figures
+# with that file. The command takes one of the two, not both, so a release is
+# recorded first and then passed again with the release bars.
 SIGNOFF_FLAGS ?=
 
 # Worst paths of a whole sign-off run by class, in runs/paths.rst

@@ -973,7 +973,10 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="reuse timing sessions whose inputs are unchanged")
     options = parser.parse_args()
     folder = os.path.abspath(options.folder)
-    run = options.run or folder
+    if os.path.commonpath([folder, ROOT]) != ROOT:
+        fail(f"{folder} is not inside the checkout {ROOT}")
+    run_folder = os.path.relpath(folder, ROOT)
+    run = options.run or run_folder
 
     # Sign-off's report, tables and reports
     report = json.loads(read_text(os.path.join(folder, "report.json")))
@@ -1091,7 +1094,7 @@ def main():
         f"``rp_tile`` runs ``clk`` at {ps(period)} ps and ``ring_clk`` at {periods.get('ring_clk', 0):.0f} ns. "
         f"This record sorts the functional mode's setup paths at {SETUP_CORNER} and its hold paths at "
         f"{HOLD_CORNER} into classes by where they run, for the whole sign-off run {run} (verdict "
-        f"{report.get('verdict')}, folder ``{folder}``). The counts and worst slacks come from sign-off's "
+        f"{report.get('verdict')}, folder ``{run_folder}`` of the checkout). The counts and worst slacks come from sign-off's "
         f"``sta.tsv`` of each corner, which gives every endpoint the slack and startpoint of its worst path "
         f"in each path group. Sign-off's ``setup.rpt`` and ``hold.rpt`` keep five paths a group, so most "
         f"excerpts come from our own timing session instead. That session loads what sign-off loaded. Wherever "
