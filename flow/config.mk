@@ -43,6 +43,13 @@ export MACRO_ROWS_HALO_Y   = 1
 export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL             = $(RP_FLOW)/pdn.tcl
 
+# Landing footprints, supply pins and the grid's track share, after the grid.
+# The plan and the share script are read by the hook, so their content counts
+# for the stage too.
+export POST_PDN_TCL        = $(RP_FLOW)/pdn_landing.tcl
+export LANDING_PLAN        = $(RP_FLOW)/landing.tcl
+export TRACK_SHARE_TCL     = $(RP_FLOW)/pdn_share.tcl
+
 # Placement. A site of padding on each side of every cell in global placement
 # spreads the pins of the group channels, whose ends overflowed in global
 # routing by a track or so without it.

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Open the abstract's obstructions around its pins.
 
-    python3 scripts/abstract_cutouts.py ABSTRACT.lef TECH.lef LAYOUT.gds OUTPUT.lef
+    python3 scripts/abstract_cutouts.py ABSTRACT.lef TECH.lef OUTPUT.lef
 
 The abstract blocks each layer in use over the whole die, pins included, and
 a router then finds no legal way onto a pin. On each pin layer the
-obstruction here loses every pin grown by the layer's spacing. The
-supply straps stop short of the die's north and south edges, so where the
-tile has no other metal on M7 between a strap's end and the edge (the GDS
-says), that column is opened too and the chip's strap can reach the end.
+obstruction here loses every pin grown by the layer's spacing, and nothing
+else is opened. The supply pins are the M7 straps of the landing footprints
+and are opened like any signal pin. No column from the die's edge to a supply
+pin is opened, because the chip reaches its supplies through the bumps that
+it lands on the footprints and routes no wire to them.
 """
 
 import sys
@@ -18,8 +19,6 @@ import klayout.db as db
 
 UNITS = 1000
 SUPPLIES = ("VDD", "VSS")
-STRAP_LAYER = "M7"
-STRAP_GDS_LAYER = (70, 0)
 
 
 def nm(text):
@@ -69,39 +68,11 @@ def spacings(tech_lef):
     return found
 
 
-def strap_columns(pins, die, gds, gap):
-    """The columns between each strap end and the die's edge that hold no other M7 metal."""
-    layout = db.Layout()
-    layout.read(gds)
-    top = layout.top_cell()
-    scale = layout.dbu * UNITS
-    index = layout.find_layer(*STRAP_GDS_LAYER)
-    metal = db.Region(top.begin_shapes_rec(index)).transformed(db.ICplxTrans(scale)).merged()
-    straps = db.Region()
-    for supply in SUPPLIES:
-        for box in pins.get((supply, STRAP_LAYER), []):
-            straps.insert(box)
-    others = metal - straps
-    width, height = die
-    opened, blocked = [], []
-    for strap in straps.each():
-        box = strap.bbox()
-        for column in (db.Box(box.left, 0, box.right, box.bottom), db.Box(box.left, box.top, box.right, height)):
-            if column.height() <= 0:
-                continue
-            clearance = db.Region(column).sized(gap, 0)
-            if (others & clearance).is_empty():
-                opened.append(column)
-            else:
-                blocked.append(column)
-    return opened, blocked
-
-
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 4:
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    abstract, tech_lef, gds, output = sys.argv[1:]
+    abstract, tech_lef, output = sys.argv[1:]
     die, pins, obstructions, lines = read_abstract(abstract)
     gap = spacings(tech_lef)
 
@@ -112,9 +83,6 @@ def main():
             raise SystemExit(f"abstract_cutouts: no spacing of {layer} in {tech_lef}")
         for box in boxes:
             cutouts[layer].insert(box.enlarged(gap[layer], gap[layer]) & die_box)
-    opened, blocked = strap_columns(pins, die, gds, gap[STRAP_LAYER])
-    for column in opened:
-        cutouts[STRAP_LAYER].insert(column.enlarged(gap[STRAP_LAYER], 0) & die_box)
 
     # The obstruction section, layer by layer
     start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
@@ -144,12 +112,13 @@ def main():
 
     with open(output, "w") as handle:
         handle.write("\n".join(lines[:start + 1] + written + lines[end:]) + "\n")
-    print(f"abstract_cutouts: {sum(len(boxes) for boxes in pins.values())} pin shapes opened on "
-          f"{', '.join(sorted(cutouts))}; {len(opened)} strap ends opened to the edge, {len(blocked)} blocked by "
-          f"other M7 metal")
-    for column in blocked:
-        print(f"abstract_cutouts: blocked strap end x {column.left / UNITS:g} to {column.right / UNITS:g}, "
-              f"y {column.bottom / UNITS:g} to {column.top / UNITS:g}")
+    counts = defaultdict(int)
+    for (pin, layer), boxes in pins.items():
+        counts[layer] += len(boxes)
+    supplies = sum(len(boxes) for (pin, _), boxes in pins.items() if pin in SUPPLIES)
+    print(f"abstract_cutouts: {sum(counts.values())} pin shapes opened by their layer's spacing ("
+          + ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))
+          + f"), {supplies} of them supply pins")
     return 0
 
 

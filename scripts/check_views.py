@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Check the hand-off views of rp_tile and their readback in fresh sessions.
 
-    python3 scripts/check_views.py VIEWS_DIR WORK_DIR KIT_LAYERS.lyt
+    python3 scripts/check_views.py VIEWS_DIR WORK_DIR KIT_LAYERS.lyt LANDING_PLAN.tcl
 
 VIEWS_DIR holds the views, WORK_DIR/readback what the readback sessions
-wrote, and the kit's KLayout technology names the GDS layers. The summary
-goes to WORK_DIR/readback.rpt.
+wrote, and the kit's KLayout technology names the GDS layers. The landing
+plan is run with tclsh and gives the footprint straps that must be the
+supply pins. The summary goes to WORK_DIR/readback.rpt.
 """
 
 import fnmatch
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -28,6 +30,13 @@ SUPPLIES = ("VDD", "VSS")
 SIDES = (("s_axis_*", "west"), ("m_axis_*", "east"), ("*", "north"))
 SIDE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
 SUPPLY_LAYER = "M7"
+SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
+
+# Supply pins must equal the landing plan's footprint straps to 1 nm, or to
+# the database unit where that is coarser. Half a nm more covers the rounding
+# of the printed figures.
+PLAN_TOLERANCE = 0.001
+PLAN_SECONDS = 60
 
 # How far a port's slack through the Liberty view may lie above (optimistic)
 # and below (pessimistic) its slack through the flat netlist, ps. The timing
@@ -255,8 +264,83 @@ def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def same_box(first, second):
-    return all(abs(a - b) < 0.0015 for a, b in zip(first, second))
+def same_box(first, second, tolerance=0.0015):
+    return all(abs(a - b) < tolerance for a, b in zip(first, second))
+
+
+# Landing plan
+
+def landing_plan(plan):
+    """Sites {name: (net, footprint)} and footprint straps {net: [(site, box)]} as the plan prints them."""
+    try:
+        run = subprocess.run(["tclsh", str(plan)], capture_output=True, text=True, timeout=PLAN_SECONDS)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"landing plan {plan}: no answer in {PLAN_SECONDS} s")
+    except OSError as error:
+        raise CheckError(f"landing plan {plan}: {error}")
+    if run.returncode != 0:
+        said = (run.stderr.strip().splitlines() or ["nothing"])[0]
+        raise CheckError(f"landing plan {plan} exited {run.returncode}: {said[:80]}")
+    sites = {}
+    straps = {net: [] for net in SUPPLIES}
+    for number, line in enumerate(run.stdout.splitlines(), 1):
+        words = line.split()
+        try:
+            values = tuple(map(float, words[3:]))
+        except ValueError:
+            values = ()
+        if words[:1] == ["site"] and len(words) == 9 and words[2] in SUPPLIES and len(values) == 6:
+            if words[1] in sites:
+                raise CheckError(f"landing plan line {number}: site {words[1]} again")
+            sites[words[1]] = (words[2], values[2:])
+        elif words[:1] == ["strap"] and len(words) == 8 and len(values) == 5:
+            if sites.get(words[1], ("",))[0] != words[2]:
+                raise CheckError(f"landing plan line {number}: {words[2]} strap of {words[1]}, "
+                                 f"which is no {words[2]} site printed before it")
+            straps[words[2]].append((words[1], values[1:]))
+        else:
+            raise CheckError(f"landing plan line {number} unreadable: {line[:60]!r}")
+    if not sites:
+        raise CheckError(f"landing plan {plan} prints no site")
+    bare = sorted(name for name in sites if not any(site == name for net in SUPPLIES for site, _ in straps[net]))
+    if bare:
+        raise CheckError(f"landing plan: sites without straps {bare[:3]} ({len(bare)})")
+    return sites, straps
+
+
+def check_supplies(pins, plan, tolerance, failures):
+    """Supply pins against the footprint straps: the pins of each net, its sites landed in full, and the faults."""
+    sites, straps = plan
+    before = len(failures)
+    missed = set()
+    counts = {}
+    for net in SUPPLIES:
+        expected = list(straps[net])
+        stray = []
+        uses = {use for _, use, _, _ in pins.get(net, [])}
+        if uses != {SUPPLY_USES[net]}:
+            failures.append(f"lef: {net} has use {sorted(uses)}, expected {SUPPLY_USES[net]}")
+        for _, _, layer, box in pins.get(net, []):
+            match = next((item for item in expected if layer == SUPPLY_LAYER and same_box(item[1], box, tolerance)),
+                         None)
+            if match is None:
+                stray.append((layer, box))
+            else:
+                expected.remove(match)
+        if stray:
+            failures.append(f"lef: {len(stray)} {net} shapes are no footprint strap of the landing plan, "
+                            f"first {stray[0][1]} on {stray[0][0]}")
+        if expected:
+            failures.append(f"lef: {len(expected)} {net} footprint straps of the landing plan have no pin, "
+                            f"first {expected[0][1]} at {expected[0][0]}")
+        missed |= {site for site, _ in expected}
+        counts[net] = len(straps[net]) - len(expected)
+    if missed:
+        failures.append(f"lef: {len(missed)} of {len(sites)} landing sites not landed in full, "
+                        f"first {sorted(missed)[:3]}")
+    landed = {net: sum(1 for name, (site_net, _) in sites.items() if site_net == net and name not in missed)
+              for net in SUPPLIES}
+    return counts, landed, len(failures) - before
 
 
 # LEF
@@ -290,12 +374,14 @@ def lef_text(path, ports):
 
 
 def lef_readback(path):
-    """The abstract as OpenROAD read it: size, pin shapes and obstructions."""
-    size = None
+    """The abstract as OpenROAD read it: database units a micron, size, pin shapes and obstructions."""
+    units = size = None
     pins, obstructions = {}, []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
-        if words[:1] == ["size"] and len(words) == 3:
+        if words[:1] == ["units"] and len(words) == 2 and words[1].isdigit() and int(words[1]) > 0:
+            units = int(words[1])
+        elif words[:1] == ["size"] and len(words) == 3:
             size = (float(words[1]), float(words[2]))
         elif words[:1] == ["pin"] and len(words) == 9:
             pins.setdefault(words[1], []).append((words[2], words[3], words[4], tuple(map(float, words[5:9]))))
@@ -303,14 +389,14 @@ def lef_readback(path):
             obstructions.append((words[1], tuple(map(float, words[2:6]))))
         else:
             raise CheckError(f"{path}: unreadable line {number}: {line[:60]!r}")
-    if size is None:
-        raise CheckError(f"{path}: no size")
-    return size, pins, obstructions
+    if size is None or units is None:
+        raise CheckError(f"{path}: no size or no database units")
+    return units, size, pins, obstructions
 
 
-def check_lef(views, readback, ports, failures):
+def check_lef(views, readback, ports, plan, failures):
     (width, height), text_shapes = lef_text(views / f"{CELL}.lef", ports)
-    size, pins, obstructions = lef_readback(readback / "lef.txt")
+    units, size, pins, obstructions = lef_readback(readback / "lef.txt")
     if not same_box(size, (width, height)):
         failures.append(f"lef: read back as {size}, written as {(width, height)}")
     read_shapes = sum(len(shapes) for shapes in pins.values())
@@ -320,15 +406,14 @@ def check_lef(views, readback, ports, failures):
     sides = {}
     for name, shapes in sorted(pins.items()):
         if name in SUPPLIES:
-            for _, use, layer, box in shapes:
-                if layer != SUPPLY_LAYER or box[3] - box[1] < 0.9 * height or box[2] - box[0] > box[3] - box[1]:
-                    failures.append(f"lef: {name} shape {box} on {layer} is no north-south {SUPPLY_LAYER} strap")
             continue
         expected = side_of(name)
         if len(shapes) != 1:
             failures.append(f"lef: {name} has {len(shapes)} shapes")
             continue
         direction, use, layer, box = shapes[0]
+        if use in SUPPLY_USES.values():
+            failures.append(f"lef: signal pin {name} has use {use}")
         touches = [side for side, at_edge in (("west", box[0] <= 0.0005), ("east", box[2] >= width - 0.0005),
                                               ("south", box[1] <= 0.0005), ("north", box[3] >= height - 0.0005))
                    if at_edge]
@@ -348,7 +433,8 @@ def check_lef(views, readback, ports, failures):
                       for obstruction_layer, obstruction in obstructions)]
     if covered:
         failures.append(f"lef: {len(covered)} pin shapes lie under an obstruction, first {covered[0]}")
-    return size, pins, sides, sorted(layers)
+    landing = check_supplies(pins, plan, max(PLAN_TOLERANCE, 1.0 / units) + 0.0005, failures)
+    return size, pins, sides, sorted(layers), landing
 
 
 # GDS
@@ -572,22 +658,30 @@ def arrivals(work):
     return found
 
 
-def check_views(views, work, lyt):
+def check_views(views, work, lyt, plan_script):
     failures = []
     report = []
     readback = work / "readback"
     ports = netlist_ports(views / f"{CELL}.v")
+    plan = landing_plan(plan_script)
 
     # Abstract and layout
-    size, lef_pins, sides, obstruction_layers = check_lef(views, readback, ports, failures)
+    size, lef_pins, sides, obstruction_layers, landing = check_lef(views, readback, ports, plan, failures)
     report.append(f"LEF: {size[0]:g} x {size[1]:g} um, {len(ports)} signal pins and {len(SUPPLIES)} supplies, "
                   f"read by OpenROAD with the seven-layer technology; obstructions on "
                   f"{', '.join(layer for layer in obstruction_layers if layer.startswith('M'))}"
                   f"{'; faults below' if any(item.startswith('lef:') for item in failures) else ''}")
     for (side, layer), names in sorted(sides.items()):
         report.append(f"  {side:6s} {layer}  {len(names):4d} pins")
-    straps = {name: len(lef_pins.get(name, [])) for name in SUPPLIES}
-    report.append(f"  supply {SUPPLY_LAYER}  " + ", ".join(f"{name} {count} straps" for name, count in straps.items()))
+    sites, straps = plan
+    landing_pins, landed, supply_faults = landing
+    for name in SUPPLIES:
+        planned = sum(1 for net, _ in sites.values() if net == name)
+        report.append(f"  supply {SUPPLY_LAYER}  {landing_pins[name]:4d} {name} landing pins of {len(straps[name])} "
+                      f"planned, at {landed[name]} of its {planned} sites")
+    report.append(f"  landing plan: {len(sites)} sites, " +
+                  ("faults below" if supply_faults else
+                   "every footprint strap a supply pin to 1 nm and no other supply shape"))
     before = len(failures)
     cells, macros = check_gds(views, lyt, size, lef_pins, failures)
     report.append(f"GDS: {cells} cells under {CELL}, macros {', '.join(macros)} drawn, " +
@@ -679,12 +773,12 @@ def check_views(views, work, lyt):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    views, work, lyt = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+    views, work, lyt, plan = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], Path(sys.argv[4])
     try:
-        report, failures = check_views(views, work, lyt)
+        report, failures = check_views(views, work, lyt, plan)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL check_views: {error}")
         return 1

@@ -2,8 +2,9 @@
 #
 #   VIEWS_TECH_LEF=tech.lef VIEWS_LEF=rp_tile.lef VIEWS_REPORT=out.txt openroad -exit -no_init scripts/read_lef_view.tcl
 #
-# The report has "size W H", a line "pin NAME DIRECTION USE LAYER X0 Y0 X1 Y1"
-# for each pin shape and "obs LAYER X0 Y0 X1 Y1" for each obstruction, in um.
+# The report has "units N" (database units a micron), "size W H", a line
+# "pin NAME DIRECTION USE LAYER X0 Y0 X1 Y1" for each pin shape and
+# "obs LAYER X0 Y0 X1 Y1" for each obstruction, in um.
 
 read_lef $::env(VIEWS_TECH_LEF)
 read_lef $::env(VIEWS_LEF)
@@ -25,6 +26,7 @@ proc microns {box} {
 }
 
 set report [open $::env(VIEWS_REPORT).new w]
+puts $report "units [expr {int($dbu)}]"
 puts $report [format "size %.3f %.3f" [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}]]
 foreach term [$master getMTerms] {
   foreach pin [$term getMPins] {

@@ -1,4 +1,5 @@
-include = "signoff/rp_tile.limits.toml"
+# The feed points are generated from the landing plan (scripts/landing_sources.tcl).
+include = ["signoff/rp_tile.limits.toml", "signoff/rp_tile_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -119,3 +120,9 @@ fails = "bench:run/test=core_reset"
 # Fanout limit of the specification, set in both modes' constraints
 [timing]
 max_fanout = 30
+
+# The tile's share of the locked 3% a rail, from its landing sites to every
+# cell and macro supply pin; the bump, the package and the board keep 1%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
