@@ -79,7 +79,7 @@ LAYOUT_FILES_tapcell  = TAPCELL_TCL
 LAYOUT_VALUES_tapcell = TAP_CELL_NAME
 
 LAYOUT_FIRST_pdn  = 2_4_floorplan_pdn.odb
-LAYOUT_FILES_pdn  = PDN_TCL
+LAYOUT_FILES_pdn  = PDN_TCL POST_PDN_TCL LANDING_PLAN TRACK_SHARE_TCL
 LAYOUT_VALUES_pdn =
 
 LAYOUT_FIRST_place  = 3_1_place_gp_skip_io.odb
@@ -381,10 +381,8 @@ $(LAYOUT_VIEWS)/rp_tile.gds: $(LAYOUT_VIEWS_DB)/6_final.gds $(LAYOUT_VIEWS_WORK)
 	  $$(cat $(LAYOUT_VIEWS_WORK)/macro_lefs.txt)
 	mv $@.new.gds $@
 
-$(LAYOUT_VIEWS)/rp_tile.lef: $(LAYOUT_VIEWS_WORK)/abstract.lef $(LAYOUT_VIEWS)/rp_tile.gds \
-  $(LAYOUT_ROOT)/scripts/abstract_cutouts.py
-	python3 $(LAYOUT_ROOT)/scripts/abstract_cutouts.py $< $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	  $(LAYOUT_VIEWS)/rp_tile.gds $@.new
+$(LAYOUT_VIEWS)/rp_tile.lef: $(LAYOUT_VIEWS_WORK)/abstract.lef $(LAYOUT_ROOT)/scripts/abstract_cutouts.py
+	python3 $(LAYOUT_ROOT)/scripts/abstract_cutouts.py $< $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $@.new
 	mv $@.new $@
 
 $(addprefix $(LAYOUT_VIEWS)/rp_tile.,v spef): $(LAYOUT_VIEWS)/rp_tile.%: $(LAYOUT_VIEWS_DB)/6_final.%
@@ -435,4 +433,4 @@ layout-views: $(if $(filter $(LAYOUT_ECO),$(LAYOUT_VIEWS_DB)),layout-final)
 	$(MAKE) -f $(LAYOUT_MK) -j $(LAYOUT_VIEWS_JOBS) $(LAYOUT_VIEWS_FILES)
 	$(MAKE) -f $(LAYOUT_MK) -j $(LAYOUT_VIEWS_JOBS) $(LAYOUT_VIEWS_READBACK)/lef.txt $(LAYOUT_VIEWS_TIMINGS)
 	python3 $(LAYOUT_ROOT)/scripts/check_views.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_WORK) \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LAYOUT_ROOT)/flow/landing.tcl
