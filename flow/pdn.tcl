@@ -10,7 +10,7 @@ source $::env(LANDING_PLAN)
 
 # Strap sizes: layer, width, spacing between the VDD and VSS strap, pitch, offset
 set straps [list \
-  M5 0.120 0.072  5.400 0.300 \
+  M5 0.120 1.230  2.700 0.300 \
   M6 0.544 2.156  5.400 0.513 \
   M7 $landing::strap_width $landing::strap_spacing $landing::strap_pitch $landing::strap_offset]
 
@@ -43,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo {0 0 0 0} -orient {R0 MY MX R180}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.555 -pitch 1.350 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.058 0.066}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
