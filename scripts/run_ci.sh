@@ -28,6 +28,7 @@ step() {
 
 # RTL and testbench
 step model        python3 model/rp_model.py selftest
+step sources      tclsh scripts/landing_sources.tcl --check signoff/rp_tile_sources.toml
 step function     make function
 step bench-4state make sim-bench-4state
 step reset-x      make sim-reset-x
