@@ -12,6 +12,7 @@
 #   make -f tools/pnr.mk layout-report           routed slack at SS and FF, router DRC count
 #   make -f tools/pnr.mk layout-clock-report     insertion delay and skew at SS, TT and FF
 #   make -f tools/pnr.mk layout-picture          picture of the routed layout
+#   make -f tools/pnr.mk layout-ir               static IR estimate under the landing plan's feed
 
 LAYOUT_ROUTER   ?= /usr/local/bin/laypnr
 LAYOUT_MK       := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -285,6 +286,25 @@ LAYOUT_CLOCK_DEF ?= $(LAYOUT_WORK)/rp_tile_final.def
 layout-clock-report:
 	CLOCK_DEF=$(LAYOUT_CLOCK_DEF) CLOCK_PLATFORM=$(LAYOUT_PLATFORM) CLOCK_SDC=$(LAYOUT_SDC) \
 	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl
+
+# Static IR estimate of a layout under the landing plan's feed, one session
+# each: the power of every instance from the router's timer, with the factors
+# that scripts/ir_power_calibration.txt took from release 1.0's sign-off, then
+# OpenROAD's analysis of the drop. The router's own analysis builds a coarser
+# rail network, which read 9.05 mV where sign-off read 6.48 on release 1.0's
+# layout, so the drop is left to OpenROAD.
+LAYOUT_IR_DEF   ?= $(LAYOUT_WORK)/rp_tile_final.def
+LAYOUT_IR_OUT   ?= $(LAYOUT_WORK)/ir
+LAYOUT_IR_CASES ?= sites pins ends
+LAYOUT_IR_CORES  = 4
+
+.PHONY: layout-ir
+layout-ir:
+	mkdir -p $(LAYOUT_IR_OUT)
+	IR_DEF=$(LAYOUT_IR_DEF) IR_OUT=$(LAYOUT_IR_OUT) \
+	  $(LAYOUT_ROUTER) -exit -no_init -threads $(LAYOUT_IR_CORES) $(LAYOUT_ROOT)/scripts/ir_power.tcl
+	IR_DEF=$(LAYOUT_IR_DEF) IR_POWER=$(LAYOUT_IR_OUT)/instances.tsv IR_OUT=$(LAYOUT_IR_OUT) \
+	  IR_CASES='$(LAYOUT_IR_CASES)' openroad -exit -no_init -threads $(LAYOUT_IR_CORES) $(LAYOUT_ROOT)/scripts/ir_feed.tcl
 
 layout-picture:
 	cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_PICTURE_PIXELS=400 \
