@@ -49,6 +49,16 @@ proc draw_pictures {stem} {
     gui::set_display_controls "Nets/Ground" visible false
     save_image -resolution $resolution ${stem}_routed.png
   }
+
+  # Supply straps on M7 with the landing footprints, and the macros
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M7" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  save_image -resolution $resolution ${stem}_supply.png
 }
 
 set routed 0

@@ -63,6 +63,12 @@ foreach lef [lsort [glob -nocomplain $platform/lef/*.lef]] {
 }
 read_def $def_file
 
+# The flow joins the scan port buffers to the supplies only in its last
+# stages, so a global-routed layout still has them apart.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   fail "$def_file holds no design"
