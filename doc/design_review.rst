@@ -10,7 +10,9 @@ budgets. Each finding was shown with a failing case, and the plan was fixed.
 A second review of the fixed plan found three more cases, SR-1 to SR-3.
 The bucket engine's RTL then changed the plan's slot mapping and window, and
 that change (ER-1) was reviewed against the plan in the same way, which found
-ER-2 to ER-4.
+ER-2 to ER-4. The job that feeds the tile at landing sites on M7 was read
+against the statement of work, the released grid and the sign-off command's
+rules in one pass, which found DR-15 to DR-19.
 
 The last column names what covers each case as built. A name in code font,
 such as ``collisions``, is a run of the tile's testbench (``+test=collisions``).
@@ -350,6 +352,56 @@ partial, the row says so.
        measured figures.
      - No run or check covers it. It rests on reading the specification
        against the *Bucket engine* document.
+   * - DR-15
+     - Setting ``ir_drop_pct`` to the tile's share in the configuration stops
+       sign-off, because the locked limits already set it, and changing the
+       lock would break release 1.0's lock check.
+     - serious
+     - The locked 3% stays, and the tile's 2% is a goal on ``ir_drop_pct`` in
+       the configuration.
+     - The goals check of run SO6 judged ``ir_drop_pct`` against the goal,
+       and the lock check passed with the locked limits unchanged.
+   * - DR-16
+     - M7 is rect-only and at most 0.544 um wide, so a solid pad cannot be
+       drawn, and one feed point a bump reads about twice the drop of points on
+       every strap under a pad.
+     - serious
+     - A landing site is a pad-sized footprint whose straps of 0.544 um carry
+       the site's net, the other net cut back, with one feed point at the
+       footprint's centre on each of them, at a pitch that the bump class
+       builds (*rp_tile specification*, Landing sites).
+     - Sign-off's drc and ir checks of run SO6 on those footprints and feed
+       points, and the views readback, which holds the abstract's supply pins
+       to the plan.
+   * - DR-17
+     - With no package model, the tile could take nearly all of the 3% and
+       pass on the released grid.
+     - serious
+     - The split is fixed in the plan: 2% for the tile from its landing sites,
+       1% for bump, package and board.
+     - The goal on ``ir_drop_pct`` (2.0) in the configuration, and the
+       *rp_tile integration* document, Power. Run SO6 missed the goal, which
+       stands in ``signoff/pending``.
+   * - DR-18
+     - The flow's one share from its strap table hides local hogs, because a
+       footprint over the rows blocks far more than 30% locally, and M6 is the
+       only east-west layer over the bank field.
+     - serious
+     - The share is counted from the drawn supply shapes in windows one
+       landing pitch wide over the rows, the worst window held to 30%, and
+       global routing ends without overflow.
+     - The grid stage's share report of every attempt and of run SO6
+       (``runs/grid_landing.rst``), and the overflow gate of the global route
+       stage.
+   * - DR-19
+     - A ``--record`` run writes the file that the release commit must hold,
+       and ``--release`` allows nothing open.
+     - minor
+     - Record from a clean checkout and commit the file; that commit is the
+       release, passed again with ``--release`` from a clean checkout. With
+       the goal missed after three grids, the work lands without a release.
+     - Run SO6 (``runs/signoff_so6.rst``). The goal was missed, so no release
+       run followed, and release 1.0 stays the release.
 
 The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have one planted fault,
 eight in all. The runs that must catch them are ``collisions`` for DR-1,

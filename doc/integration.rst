@@ -11,9 +11,13 @@ fixed at RTL freeze.
 
 The figures below come from the routed layout that the whole sign-off run SO4
 (commit 64293c8) passed, and that the release run SO5 (commit 85d71b3, release
-1.0) passed again with the release bars. Each names its source: the SO4 report, the project's
-clock report on that layout, or the readback that ``make views`` runs on the
-views written from it.
+1.0) passed again with the release bars, except in `Power`_, which describes
+the landing-site feed that the tile has had since. That feed's layout was
+judged by run SO6 (commit 02a2a06), which keeps the floorplan, the pins and
+the clock tree's settings, and its own figures are in runs/signoff_so6.rst.
+Each figure names its source: the SO4 or SO6 report, the project's clock
+report on that layout, or the readback that ``make views`` runs on the views
+written from it.
 Timing rests on the SRAM macros' typical-only views, so its figures are
 estimates.
 
@@ -297,75 +301,112 @@ Two consequences for the chip:
 Power
 =====
 
-The tile has two supplies, ``VDD`` and ``VSS``. Its supply pins are its M7
-straps, 29 for each net, and there is no supply pin on any other layer. Each
-strap is 0.544 um wide and runs north to south from y = 4.311 to 207.369 um,
-so it stops 4.311 um short of the north and south edges. The ``VSS`` straps
-start at x = 6.048 um and the ``VDD`` straps at x = 7.136 um, each net's
-repeating every 10.8 um.
+The tile has two supplies, ``VDD`` and ``VSS``, and the chip feeds them from
+above. It lands a microbump on each of the tile's 40 landing sites, 20 for
+each net, and feeds the tile nowhere else: the tile has no supply pin at its
+edges, and the chip routes no supply wire onto it. Each site's footprint is a
+round pad of 25 um on M7, filled with straps of the site's net, and those
+straps are the tile's supply pins in the LEF view.
 
-The static IR drop limit of 3% of the supply on each rail (21 mV at the
-typical corner's 0.70 V) is divided between the chip and the tile, because
-their drops add. The tile takes 1% (7 mV) from its M7 pins to any cell or
-macro pin, and the chip must deliver the supply to the M7 pins within the
-other 2%. SO4 measured 0.93% (6.48 mV) on ``VDD`` and 0.91% (6.35 mV) on
-``VSS``, both at lane 3's level-6 register file, at 207.0 mW on the
-testbench's sustained workload at TT. That analysis feeds each net over the
-whole length of its 29 M7 pin shapes as ideal supplies, which the chip cannot
-build, because it has no layer above M7. It can reach a strap only by bumps or
-pad openings on M7 over the tile, or at the strap's north and south ends from
-its own M7.
-
-The tile's drop for those feeds was estimated on the layout of run SO4, with
-SO4's power of each instance on the same workload (207.0 mW, runs/ir_feed.rst).
-Every strap of the net gets ideal sources, so the resistance of the chip's
-bumps, vias and wires comes on top.
-
-.. list-table:: Tile's static drop by feed (runs/ir_feed.rst, layout of run SO4)
+.. list-table:: Landing sites, nets by row and column (centres in um)
    :header-rows: 1
-   :widths: 52 24 24
+   :stub-columns: 1
 
-   * - Feed on every strap of the net
-     - ``VDD``
-     - ``VSS``
-   * - Whole length of the M7 pin, as sign-off feeds it
-     - 6.48 mV, 0.93%
-     - 6.35 mV, 0.91%
-   * - Points every 25 um along y, 8 a strap
-     - 10.22 mV, 1.46%
-     - 10.30 mV, 1.47%
-   * - Points every 50 um along y, 4 a strap
-     - 18.80 mV, 2.69%
-     - 18.93 mV, 2.70%
-   * - Points every 100 um along y, 2 a strap
-     - 42.10 mV, 6.01%
-     - 42.61 mV, 6.09%
-   * - The north and south ends, all but three
-     - 82.78 mV, 11.83%
-     - 82.73 mV, 11.82%
+   * - y \\ x
+     - 18.76
+     - 58.76
+     - 98.76
+     - 138.76
+     - 178.76
+     - 218.76
+     - 258.76
+     - 298.76
+   * - 185.84
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 145.84
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 105.84
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 65.84
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25.84
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
 
-None of the feeds that the chip can build keeps the tile within its 1%. The
-ends alone take nearly four times the whole 3%, because each strap is
-0.544 um wide and 203 um long, about 370 squares of M7, with only the narrow
-M5 straps in parallel. Bumps on every strap at 50 um leave the chip 0.3%, and
-even at 25 um the tile takes 1.5%. The tile meets its share only if the chip
-lands bumps on every strap at well under 25 um, or if the grid gets stronger or
-the split between chip and tile changes.
+The sites lie on a 40 um lattice in both directions, neighbours alternating
+between the nets, which is the pitch of microbumps on a silicon interposer.
+``flow/landing.tcl`` holds the plan, and ``tclsh flow/landing.tcl`` prints
+every site and every strap of its footprint.
 
-Where the chip's M7 reaches a strap end from the north or south edge, it can
-do so at 105 of the 116 ends. The tile's own M7 wires in the margin block
-both ends of the ``VDD`` strap at x = 223.136 um and the north end of the one
-at x = 201.536 um. On ``VSS`` they block both ends of the strap at
-x = 276.048 um, the north ends of those at x = 178.848, 189.648 and
-254.448 um, and the south ends of those at x = 232.848, 243.648 and
-286.848 um. The LEF view opens the other ends' columns (see `Edges and
-routing`_). The feed record left out three ends, not these eleven; on run
-SO3's layout, three ends more or less changed the drop by under 0.1 mV.
+The chip lands its bumps as follows:
 
-Of the 207.0 mW, 146.8 mW is in the macros. That is what their Liberty views
-give, plus the specification's assumption of 1.5 mW for each of the 16 banks
-and 0.5 mW for each of the 12 register files (30 mW), so the chip's power plan
-can take the figure as an upper estimate for this workload.
+* Its bump array must have the 40 um pitch and put a bump on each site's
+  centre, so each of the eight tiles is placed with a ``VDD`` bump at
+  (18.76, 25.84) um from the tile's origin.
+* Each bump's pad opening and under-bump metal sit over the footprint and
+  reach the tile's M7 straps inside it. They and every layer above M7 are the
+  chip's. Inside the footprint the tile's straps run 2.7 um apart, each
+  0.544 um wide and as long as the pad's chord at its place, eight or nine a
+  site.
+* The chip draws nothing on the tile's M7 or below, and the tile's LEF view
+  obstructs M1 to M7 everywhere except at the pins.
+
+The static IR drop limit of 3% of the supply on each rail (21 mV at the typical
+corner's 0.70 V) is divided between the chip and the tile, because their drops
+add. The tile takes 2% (14 mV) from its landing sites to every cell and macro
+supply pin, its footprints' own metal and vias included. The chip must keep
+its own part within 1% (7 mV): the bump, the interposer or package and the
+board up to the pad opening. The tile takes the larger part because its M6 and
+M7 carry what the chip's M8 and M9 used to.
+
+Run SO6 measured 19.19 mV (2.74%) on ``VDD`` and 16.18 mV (2.31%) on
+``VSS``, both at a level-6 register file, with each net fed at its sites
+alone by ideal sources. That is inside the 3% but above the tile's 2%, so
+with this grid the chip has 1.8 mV (0.26%) left for its part on ``VDD``, not
+7 mV. The tile's goal stands open (runs/grid_landing.rst says why). The most
+current in one footprint is 27.6 mA (``VSS``, at x = 98.76, y = 145.84 um) and
+in one array of V6 cuts 3.2 mA. The kit gives no current density limit, so the
+chip must hold its bumps and pad openings to its own.
+
+Of the 206.7 mW on the workload at the typical corner (run SO6), 146.8 mW is
+in the macros. That is what their Liberty views give, plus the
+specification's assumption of 1.5 mW for each of the 16 banks and 0.5 mW for
+each of the 12 register files (30 mW), so the chip's power plan can take the
+figure as an upper estimate for this workload.
 
 
 Edges and routing
@@ -376,17 +417,17 @@ LEF must be read with the seven-layer technology LEF that the project's
 technology script derives from the ASAP7 kit. The tile's cells stay 4.32 um
 (16 rows) inside the outline, and its wires use that margin on M2 to M7.
 
-The LEF view obstructs M1 to M7 over the whole outline, with two kinds of
-opening on the pin layers. Each pin is opened by the layer's minimum spacing
-around it (0.024 um on M4 and M5, 0.032 um on M7), and on M7 the column from
-each free strap end to the die's edge is opened, widened by the same spacing.
-The chip therefore:
+The LEF view obstructs M1 to M7 over the whole outline and opens each pin by
+the layer's minimum spacing around it (0.024 um on M4 and M5, 0.032 um on
+M7). The supply pins are the M7 straps of the landing footprints, and nothing
+else is opened for them. The chip therefore:
 
 * routes nothing over the tile on any layer,
 * reaches each signal pin on its own layer from outside the edge, straight in
   (M4 horizontally on the west and east edges, M5 vertically on the north
   edge),
-* reaches the supply straps as described under `Power`_.
+* reaches the supplies only through the bumps that it lands on the
+  footprints, as described under `Power`_.
 
 The tile needs no halo of its own beyond the spacing that the chip's tools
 keep from an obstruction.
@@ -541,16 +582,18 @@ What was checked
        registers
      - The SRAM macros have typical-only views, so every figure on a path
        through them is an estimate.
-   * - IR drop and power (SO4)
-     - Static drop on both nets at TT, fed over the M7 pins, with the
-       testbench's workload and the assumed macro power
-     - The feeds that the chip can build, estimated by our own analysis with
-       ideal sources (runs/ir_feed.rst). Dynamic drop, glitch
-       power.
+   * - IR drop and power (SO6)
+     - Static drop on both nets at TT, fed at the 40 landing sites alone, with
+       the testbench's workload and the assumed macro power, held to the
+       locked 3% and to the tile's 2% as a goal
+     - The sources are ideal, so the bump, the package and the board are the
+       chip's to add. Dynamic drop, current density and glitch power are not
+       judged.
    * - Views readback (``make views``)
      - The LEF read by OpenROAD with the seven-layer technology LEF: size,
        every pin's side and layer, no pin under an obstruction, obstructions
-       on M1 to M7, every pin shape on the GDS's. The GDS: nothing above M7,
+       on M1 to M7, every pin shape on the GDS's, and the supply pins exactly
+       the landing plan's footprint straps, every site landed in full. The GDS: nothing above M7,
        no empty cell. The SDC views: SDC commands only, read without a
        message in a fresh timer session, netlist and SPEF timed at every
        corner in both modes. The Liberty views in a wrapper that puts the

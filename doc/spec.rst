@@ -738,8 +738,8 @@ Banks block M1 to M4, and M5 and M7 run north-south, so M6 is the only layer
 on which a wire crosses a bank column from west to east. The two bank rows are
 168 um high, which gives 2,625 M6 tracks at the 0.064 um pitch. With the grid
 at its ceiling of 30% of the tracks, 1,837 remain, and with the grid as built
-(14.2%, see Power grid), about 2,250 remain. The wires that cross the field
-are these:
+(26.7% of the tracks under its M6 straps, see Power grid), about 1,920
+remain. The wires that cross the field are these:
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +761,7 @@ are these:
    * - Total
      - about 1,320
 
-That is about 72% of the tracks left by a grid at its ceiling, and about 59%
+That is about 72% of the tracks left by a grid at its ceiling, and about 69%
 of those left by the grid as built. The horizontal channel adds about 700 M4
 tracks and 530 M6 tracks, which we have not counted. A window in the middle of
 the tile would need all 16 x 128 read bits to cross as well, about 3,200 wires
@@ -927,16 +927,84 @@ limits setup.
 Power grid
 ==========
 
-The grid uses the M1 and M2 rails and straps on M5, M6 and M7.
+The chip has no metal above M7, so it cannot run its own grid over the tile.
+It feeds the tile from above instead, through microbumps that it lands on the
+tile's M7. From those landing sites the tile's own straps on M7, M6 and M5
+carry the current down to the M1 and M2 rails and to the macros' M4 supply
+pins. M6 and M7 therefore do the work that M8 and M9 did in the chip's grid,
+and they share their tracks with the signals.
+
+Landing sites
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 24 32
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Bump class
+     - Microbumps of a die on a silicon interposer
+   * - Pitch
+     - 40 um in x and in y, between neighbouring bumps of either net
+   * - Pad
+     - Round, 25 um across
+   * - Lattice
+     - 8 columns from x = 18.76 um and 5 rows from y = 25.84 um, centred on
+       the die
+   * - Nets
+     - ``VDD`` where the column and row numbers add up to an even number,
+       ``VSS`` elsewhere, 20 sites each
+
+We take the finest bump class that a chip of this kind lands on its dies.
+Solder bumps and copper pillars on an organic substrate start near 100 um of
+pitch and would put about eight bumps on the whole tile. Microbumps on a
+silicon interposer are built at 40 um with pads of about 25 um. Finer
+pitches come from stacking one die on another, not from a die on a package. Neighbouring bumps alternate between the nets, as
+supply bumps usually do, so each net's sites form a diagonal lattice 56.6 um
+on a side. No point of the tile is more than 28.3 um from a site of one net or
+40 um from a site of the other.
+
+The lattice has its own pitch, so its sites fall both over the macros and over
+the rows. Twelve footprints lie wholly over rows (the west column and the row
+in the middle channel) and 28 partly over macros, from a quarter to nearly all
+of their area. The four lane rows of sites fall on the lanes' register files,
+because the lanes' centres lie within 1.5 um of the lattice's rows. The
+register file columns stand 24.5 um apart, closer than the bumps, so wherever
+the lattice is put one of the three columns lies under footprints.
+
+Inside the pad's circle, every M7 strap position of the grid, of either net,
+carries the site's net over the circle's chord at that position, and the other
+net's straps stop 0.288 um short of it. A footprint therefore holds eight or
+nine straps of 0.544 um, and a chord shorter than 6 um is left out, because
+the piece would meet no M6 strap of the site's net. These straps are the
+tile's supply pins, and nothing else is. We keep the grid's own strap
+positions instead of filling the footprint densely, because a footprint filled
+at every track takes 31% of a 40 um window over the rows on its own. The chip
+lands each bump on the straps of its footprint and must place the tile's
+origin on its bump array so that the sites fall where the table puts them.
+
+Budget
+------
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the typical
+corner's 0.70 V. The tile and the chip share it, because their drops add. The
+tile takes 2% (14 mV) from its landing sites to every cell and macro supply
+pin, the footprints' own metal and vias included, and leaves 1% (7 mV) to the
+bump, the package and the board. The tile takes the larger part because its
+M6 and M7 now carry what the chip's M8 and M9 used to.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 26 30
 
    * - Layer
      - Direction
      - Width (um)
-     - Pitch of a VDD and VSS pair (um)
+     - Pitch of each net (um)
      - Connects to
    * - M1, M2
      - horizontal
@@ -946,98 +1014,145 @@ The grid uses the M1 and M2 rails and straps on M5, M6 and M7.
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - M6, and the macros' M4 supply pins
+     - 2.7 in the core, 1.35 over the macros
+     - M6 through 8 cuts, the macros' M4 pins
    * - M6
      - horizontal
-     - 0.288
+     - 0.544
      - 5.4
-     - M7
+     - M7 through 49 cuts
    * - M7
      - vertical
      - 0.544
-     - 10.8
-     - Block pins
+     - 5.4, the two nets 2.7 apart
+     - the landing footprints
 
-The tile is fed over its M7 straps, which are its supply pins, as in the chip's
-grid. The straps run over the full height of the tile. Over each macro a finer
-grid of M5 straps (0.12 um, a pair every 2.7 um) joins the macro's M4 supply
-pins to the M6 straps, so a register file, 8.36 um wide, is crossed by at least
-three pairs.
+The workload run of sign-off draws 207 mW at the typical corner, 296 mA on
+each rail. The register files draw the densest current: 4.8 mW each (what
+their Liberty view gives plus the specification's 0.5 mW) on 234 um\ :sup:`2`,
+about 30 uA/um\ :sup:`2`. The banks draw 5.6 mW each on 1,404 um\ :sup:`2`.
+The west region with the lanes draws 81 mW, 116 mA of each rail, on 28% of
+the die, 1.4 times the tile's mean. In run SO6 the sites in the two columns
+beside the register files (x = 58.76 and 98.76 um) carry 20 to 28 mA each,
+where those over the east half of the bank field carry 7 to 15 mA.
+
+The sizes follow from that load and from the track limit:
+
+* M6 and M7 carry the current sideways from the sites and are held to 30% of
+  their tracks. A strap of 0.544 um, the widest that the width table allows,
+  blocks 11.25 tracks on average, 0.72 um of which 0.544 um is metal, where a
+  0.288 um strap blocks 7.25 tracks for 0.288 um of metal. At 5.4 um a net the
+  share over the rows is 26.7% on average and 28 to 29% in the worst window,
+  which leaves no room for a finer pitch. The straps of the two nets are
+  spread evenly, so that each net's M7 reaches every point within 2.7 um.
+* M5 is not counted by the limit. Its straps stay 0.12 um wide, because wider
+  straps (0.216 and 0.504 um) lost their stacked vias to the rails in trials,
+  and are doubled instead: a pair every 2.7 um in the core and every 1.35 um
+  over the macros, so that a register file, 8.36 um wide, is crossed by six
+  straps of each net.
+* The M5 to M6 arrays hold 2 by 4 cuts at the cut spacing of 33 nm, four times
+  the two cuts that the stock rule gives. The M6 to M7 arrays hold 7 by 7 cuts
+  at 78 nm, because the rule deck asks 45 nm between V6 cuts.
 
 Track share
 -----------
 
-A strap blocks every track whose narrowest wire would come closer to it than
-the layer's spacing. On M6 a 0.288 um strap blocks 6 of the 84 tracks in each
-5.4 um, 12 for the pair, and on M7 a 0.544 um strap blocks 10 of the 169 tracks
-in each 10.8 um, 20 for the pair. That is 14.2% of the M6 tracks and 11.9% of
-the M7 tracks (7.1% on M5), against the limit of 30% over the standard-cell
-rows, as the floorplan stage of run SO4 reported them. We keep most of the
-tracks for signals, because the bank field depends on M6. The drop measured
-below leaves little room to thin the grid further.
+The share is counted from the drawn supply shapes on each layer, over the
+standard-cell rows only. A track is blocked wherever a wire of the layer's
+least width centred on it would come closer to a supply shape than the
+spacing table asks (0.072 um beside any shape wider than 0.033 um on M6 and
+M7). The share of a window is the blocked track length over the rows divided
+by the track length over the rows. Windows are squares of one landing pitch,
+40 um, stepped by 1 um over the core, and a window that lies less than half
+over rows is left out, because a sliver of row under one strap would read as
+100%. The grid stage reports each layer's worst window and stops above 30%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Grid
+     - M6 worst
+     - M6 mean
+     - M7 worst
+     - M7 mean
+   * - Release 1.0 (run SO4)
+     - 18.1%
+     - 15.7%
+     - 18.8%
+     - 14.3%
+   * - This grid (run SO6)
+     - 28.0%
+     - 26.4%
+     - 28.9%
+     - 25.9%
+
+M5 reaches 21.7% at worst, which no limit asks about. Over the bank field,
+where the macros leave most windows out of the count, M6 is the only layer
+that crosses a bank row from west to east. The denser M6 straps cut the
+global router's M6 capacity by 12%, from 1,566,850 to 1,377,977 track units,
+and the global route of run SO6 still ends without overflow, with M6 38.4%
+used.
 
 IR drop
 -------
 
-The static drop must stay within 3% of the supply on each rail, 21 mV at the
-typical corner's 0.70 V. The chip's grid and the tile's drops add, so the tile
-takes 1% (7 mV) from its M7 pins to any cell or macro pin and leaves 2% to the
-chip's grid.
+Sign-off feeds each net at its landing sites alone, at one point on each strap
+of the site's net at the footprint's centre, 177 points on ``VDD`` and 178 on
+``VSS``. The points stand in ``signoff/rp_tile_sources.toml``, which
+``scripts/landing_sources.tcl`` writes from the plan, and CI fails when the
+file and the plan differ. The locked limit stays 3%, and the tile's 2% is a
+goal on ``ir_drop_pct`` in the sign-off configuration.
 
-Before layout we estimated the drop by hand. For the load we took 1.5 mW for
-each bank and 0.5 mW for each register file, 30 mW in all, and about 25 mW for
-the cells, so about 55 mW or 79 mA. We used the kit's sheet resistances
-(0.46, 0.38 and 0.40 ohm per square on M5, M6 and M7) and cut resistances
-(8.2 to 17.2 ohm). Each strap was treated as fed at both ends by the layer
-above and loaded evenly, and the M7 pins as ideal. The hand estimate assumed
-the planned grid, with M6 pairs every 10.8 um and M7 straps 0.288 um wide.
+Run SO6 measured 19.19 mV (2.74%) on ``VDD`` at lane 3's level-6 register
+file, and 16.18 mV (2.31%) on ``VSS`` at lane 1's, at 207.1 mW on the
+workload at the typical corner. That is inside the 3% limit but above the
+tile's 2% (14 mV), so the goal stands open in ``signoff/pending``.
 
-.. list-table::
+.. list-table:: Drop on run SO6's layout by feed, worse rail first
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 27 27
 
-   * - Part of the path, drop in mV
-     - Dense cells
-     - Bank
-     - Register file
-   * - M1 and M2 rails between M5 straps
-     - 0.1
-     - none
-     - none
-   * - M5 straps between M6 straps
-     - 0.6
-     - 0.5
-     - 0.9
-   * - M6 straps between M7 straps
-     - 0.4
-     - 0.3
-     - 0.6
-   * - Vias
-     - 1.0
-     - 0.5
-     - 1.0
-   * - Total
-     - 2.1
-     - 1.3
-     - 2.6
+   * - Feed
+     - ``VDD``
+     - ``VSS``
+   * - Landing sites (sign-off, run SO6)
+     - 19.19 mV, 2.74%
+     - 16.18 mV, 2.31%
+   * - Landing sites (own estimate, calibrated power)
+     - 18.62 mV, 2.66%
+     - 15.90 mV, 2.27%
+   * - Every M7 shape over its whole length (own estimate)
+     - 4.57 mV, 0.65%
+     - 3.94 mV, 0.56%
+   * - Strap ends open to the die's edge (own estimate)
+     - 46.84 mV, 6.69%
+     - 44.86 mV, 6.41%
 
-For the dense cells we took twice the mean current density of the cells,
-2.0 uA/um\ :sup:`2`. The register file, at 0.5 mW over 234 um\ :sup:`2`, is
-the densest load, and the hand estimate's worst case was about 2.6 mV or 0.4%.
+The own estimates come from ``make layout-ir`` (``runs/ir_feed.rst``), which
+gives 19.18 and 16.18 mV at the landing sites when it is handed sign-off's
+own power of each instance. The worst footprint carries 27.3 mA on ``VDD``
+and 27.6 mA on ``VSS``, both in the column at x = 98.76 um over the level-7
+register files and the first bank column, and the worst single array of V6
+cuts 3.2 mA.
 
-Sign-off's static IR analysis in run SO4 found more than twice that, because
-the load is nearly four times larger. The workload run draws 207.0 mW at the
-typical corner, of which 146.8 mW is in the macros (what their Liberty views
-give plus the assumed 30 mW) and 60.2 mW in the cells. With each rail fed over
-its 29 M7 pin shapes, the worst drop is 6.48 mV (0.93%) on VDD and 6.35 mV
-(0.91%) on VSS, both at lane 3's level 6 register file. That is inside the
-limit of 3% and inside the tile's 1%, with 0.5 mV to spare. The chip cannot
-feed the straps over their whole length, and the feeds that it can build give
-the tile more than its 1% (*rp_tile integration* document, Power). Both the
-power and the drop are estimates, because the macros' power rests on their
-typical-only views and the assumed figures. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The miss comes from the lanes. They draw 116 mA of each rail on 28% of the
+die, and each of their twelve register files draws 6.9 mA on
+234 um\ :sup:`2`, so the sites beside them carry up to 28 mA. The worst pins are level-6 register
+files that lie under the other net's footprint, 32 um from the nearest site
+of their own net. M6 and M7 already stand at 28 to 29% of their tracks in
+their worst windows, and M5, which the limit leaves free, helps only north to
+south. The three designs and the trials between them
+(``runs/grid_landing.rst``) moved the worst drop by about 1 mV for each change
+once the upper layers were full. The goal needs a finer feed than microbumps
+give, metal above M7, more of the M6 and M7 tracks, or register files spread
+across more sites, each beyond this grid.
+
+The power and the drop are estimates, because the macros' power rests on
+their typical-only views and the assumed figures. The activity comes from a
+simulation without cell delays, so glitch power is left out. The sources are
+ideal, so the bump, the package and the board come on top, within the chip's
+1%.
 
 
 Technology

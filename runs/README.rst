@@ -8,8 +8,10 @@ cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``signoff_second.rst``, ``signoff_final.rst``, ``signoff_so4.rst`` and
 ``signoff_so5.rst`` (the whole sign-off runs), ``closure_fanout.rst`` (the fanout limit and the setup margin),
 ``paths.rst`` (SO4's worst paths by class, generated), ``ir_feed.rst`` (IR drop
-for the feeds a chip can build) and ``own_checks.rst`` (the project's own checks
-on bad inputs). WNS is setup at SS and
+for the feeds a chip can build, and the estimate's calibration),
+``grid_landing.rst`` (the grids for the landing-site feed),
+``signoff_so6.rst`` (the whole sign-off run of that feed) and
+``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
 after it on extracted wires. Overflow is in global-route tracks over the
@@ -40,6 +42,10 @@ FO2    FO1 with 15 ps of setup margin in repair   ECO             +15.4     0   
 SO4a   clean checkout of 5c38af6, make signoff    own checks      n/a       n/a        n/a       n/a       n/a    107,401   n/a
 SO4    clean checkout of 64293c8, make signoff    sign-off        +18.4     0          +8.0      0         0      107,401   43,914
 SO5    85d71b3, make signoff with release bars    sign-off        +18.4     0          +8.0      0         0      107,401   43,914
+G1     M6 and M7 0.544 um every 5.4 um a net      ECO             +25.5     0          +7.1      0         0      n/a       44,156
+G2     G1 with the lattice off the lanes          global route    +8.7      0          n/a       0         n/a    n/a       44,229
+G3     G1 with M5 doubled and round footprints    ECO             +17.2     0          +8.1      0         0      n/a       44,146
+SO6    clean checkout of 02a2a06, make signoff    sign-off        +26.0     0          +6.8      0         0      107,554   43,830
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -75,8 +81,17 @@ fanout limit judged (``signoff_so4.rst``), on FO2's DEF byte for byte. Its area
 is sign-off's cell area, 18,446 um\ :sup:`2`, plus the macros. SO5 is ``make
 signoff`` with the sign-off command's release bars on commit 85d71b3, which adds
 SO4's recorded figures. It passed every check, its figures equal to SO4's
-(``signoff_so5.rst``), and 85d71b3 is release 1.0. The README's figures come
-from SO4 and SO5.
+(``signoff_so5.rst``), and 85d71b3 is release 1.0.
+
+G1 to G3 are the grid designs for the landing-site feed (``grid_landing.rst``),
+built from the flow in scratch folders: G1 and G2 with a square footprint and
+the plan changed as that record says, G3 from commit 02a2a06. Their WNS and
+hold are the ECO's before its repair where no repair was needed (G1), the
+ECO's result (G3), or the global route's worst slack (G2, not routed). SO6 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 02a2a06,
+which built G3's routed DEF again byte for byte (``signoff_so6.rst``). Its
+WNS and hold are sign-off's, hold being the shift mode's at FF. The README's
+figures come from SO6.
 
 Mutants
 -------
