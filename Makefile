@@ -69,7 +69,7 @@ path-record:
 	$(MAKE) --no-print-directory layout-clock-report > $(SIGNOFF_OUT)/clock_report.log
 	python3 scripts/path_record.py $(SIGNOFF_OUT)/full --run $(PATH_RECORD_RUN) \
 	  --clock-report $(SIGNOFF_OUT)/clock_report.log
-PATH_RECORD_RUN ?= SO4
+PATH_RECORD_RUN ?= SO6
 
 # Hand-off views of the routed tile and their readback, in build/layout/views
 # unless LAYOUT_VIEWS names another folder

@@ -228,8 +228,8 @@ partial, the row says so.
        clock check of run SO4 (skew 40.6 ps, port registers within 13.7 ps of
        the mean), and sign-off hold slack at FF in run SO4 (+8.0 ps). Hold on
        the macro pins rests on their typical-only views, so it is an
-       estimate. Outcome as built, from run SO4's path record
-       (runs/paths.rst): the macros are clocked 7.9 ps after the flops' mean
+       estimate. Outcome as built, from run SO4's path record (since
+       regenerated for run SO6): the macros are clocked 7.9 ps after the flops' mean
        on ``clk`` at SS and 7.1 ps at FF (10.3 and 6.5 ps on ``ring_clk``).
        The worst setup slack of a path launched by a macro is +33.8 ps at SS,
        and the worst hold slack of a path into a macro input is +14.6 ps at
@@ -237,7 +237,11 @@ partial, the row says so.
        that it was to secure is met by the repair's delay cells on the macro
        inputs, and paths out of the macros keep 33.8 ps. Its cost is those
        delay cells on register-to-macro paths, such as the 96 ps cell on the
-       reader's read address in run FO1 (runs/closure_fanout.rst).
+       reader's read address in run FO1 (runs/closure_fanout.rst). With the
+       landing-site grid, run SO6's path record (runs/paths.rst) has the
+       macros 5.1 ps after the flops' mean on ``clk`` at SS and 4.4 ps at FF,
+       +33.9 ps of setup on the worst path from a macro and +15.9 ps of hold
+       into a macro input.
    * - DR-14
      - The end-of-batch flush sends about 576 beats with the input closed, so
        a batch of 4,096 rows reaches only about 0.57 rows per lane per cycle.

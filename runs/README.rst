@@ -7,7 +7,7 @@ cause and fix of each: ``synthesis.rst`` (trial synthesis and the choice of
 ``routing_first.rst`` (clock tree, routing and the ECO), ``signoff_first.rst`` and
 ``signoff_second.rst``, ``signoff_final.rst``, ``signoff_so4.rst`` and
 ``signoff_so5.rst`` (the whole sign-off runs), ``closure_fanout.rst`` (the fanout limit and the setup margin),
-``paths.rst`` (SO4's worst paths by class, generated), ``ir_feed.rst`` (IR drop
+``paths.rst`` (SO6's worst paths by class, generated), ``ir_feed.rst`` (IR drop
 for the feeds a chip can build, and the estimate's calibration),
 ``grid_landing.rst`` (the grids for the landing-site feed),
 ``signoff_so6.rst`` (the whole sign-off run of that feed) and

@@ -125,9 +125,10 @@ Closed, each on the runs named above:
   constraints and repaired to in the flow; and 15 ps of setup margin in the
   flow's repair, which took sign-off's setup slack at SS from +1.1 ps (SO3) to
   +18.4 ps (`runs/closure_fanout.rst`).
-* The path record (`runs/paths.rst`, generated from SO4 by `make
-  path-record`): the worst setup paths at SS and hold paths at FF by class,
-  with the endpoints within 10 and 25 ps of failing and what limits each class.
+* The path record (`runs/paths.rst`, generated from SO6 by `make
+  path-record`, which now names the run's folder inside the checkout): the
+  worst setup paths at SS and hold paths at FF by class, with the endpoints
+  within 10 and 25 ps of failing and what limits each class.
 * The specification (`doc/`), the reference model and the two Murphi models of
   the bucket protocol, which find no error and catch planted faults.
 * RTL at full size, four lanes, with the self-checking testbench's twelve runs
@@ -164,8 +165,8 @@ Open, and known weaknesses:
 * The worst setup path at SS in run SO6 runs from lane 2's held row into
   bank 0 (+26.0 ps), and the port paths of `m_axis_tready` follow at +28.3 ps.
   Those use their port's whole budget and then drive a wide register's load in
-  the same cycle, which is the RTL's structure, left frozen. `runs/paths.rst`
-  still sorts run SO4's paths.
+  the same cycle, which is the RTL's structure, left frozen. No setup endpoint
+  lies within 25 ps of failing (`runs/paths.rst`, run SO6).
 * The layout removes 30 flops of the RTL that nothing reads (the batch-end
   flag's stages in lanes 1 to 3), left in the frozen RTL.
 * The power-up order of the two resets is an integration rule
