@@ -38,10 +38,13 @@ a second time in that checkout). The register files draw 6.9 mA each, so the
 sites beside them carry up to 28 mA under a bump lattice that the microbump
 class cannot make finer, while M6 and M7 are at their track limit. The goal
 stands as a listed miss in `signoff/pending`, and this work is not a release.
-Release 1.0 stays the release, and `make signoff` at its commit still builds
-and judges it as below. The later commits on main change the IR estimate's
-scripts, the pictures, CI and the documents; CI's build of commit `7ba3f6b`
-gave SO6's routed DEF byte for byte.
+Release 1.0 stays the release (below). Its build inputs are untouched: a
+build of commit `96eb4d7`, whose build inputs equal `85d71b3`'s, gave run
+SO4's routed DEF byte for byte at the start of this work, and at `85d71b3`
+the sign-off configuration still validates and the lock check passes. Its
+whole release run was not repeated. The commits on main after `02a2a06`
+change the IR estimate's scripts, the pictures, CI and the documents, and
+CI's build of commit `7ba3f6b` gave SO6's routed DEF byte for byte.
 
 ## Release 1.0
 
