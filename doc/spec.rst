@@ -1015,7 +1015,7 @@ Grid
      - vertical
      - 0.12
      - 2.7 in the core, 1.35 over the macros
-     - M6 through 8 cuts, the macros' M4 pins
+     - M6 through 16 cuts, the macros' M4 pins
    * - M6
      - horizontal
      - 0.544
@@ -1050,9 +1050,11 @@ The sizes follow from that load and from the track limit:
   and are doubled instead: a pair every 2.7 um in the core and every 1.35 um
   over the macros, so that a register file, 8.36 um wide, is crossed by six
   straps of each net.
-* The M5 to M6 arrays hold 2 by 4 cuts at the cut spacing of 33 nm, four times
-  the two cuts that the stock rule gives. The M6 to M7 arrays hold 7 by 7 cuts
-  at 78 nm, because the rule deck asks 45 nm between V6 cuts.
+* The M5 to M6 arrays hold 2 by 8 cuts under an M6 strap, 34 nm apart where
+  the rule deck asks 33. Release 1.0's arrays held two, because the kit's via
+  rule spaces its cuts widely to keep signal vias single.
+  The M6 to M7 arrays hold 7 by 7 cuts at 78 nm, because the deck asks 45 nm
+  between V6 cuts.
 
 Track share
 -----------
