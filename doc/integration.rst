@@ -565,15 +565,18 @@ What was checked
    * - Check (source)
      - Covered
      - Not covered
-   * - DRC (SO4)
-     - The kit's deck, 258 rules, on the routed GDS: 0 violations. The
-       78,632 markers of 13 rules that stock blocks break too are not judged.
+   * - DRC (SO4, SO6)
+     - The kit's deck, 258 rules, on the routed GDS: 0 violations in both
+       runs. The markers of 13 rules that stock blocks break too (78,632 in
+       SO4, 160,905 in SO6, most in via arrays under wide straps) are not
+       judged.
      - The deck ran on 141 of the die's 704 windows, as the sign-off command
        draws them. The SRAM macros are black boxes, taken as their LEF pins.
-   * - LVS (SO4)
+   * - LVS (SO4, SO6)
      - ASAP7 has no LVS deck, so the sign-off command traces the GDS's metal
-       and vias to the cells' pins: 0 shorts, 0 of 110,955 nets open, every
-       one of the 1,403 ports labelled on its pin.
+       and vias to the cells' pins: 0 shorts, 0 of 110,955 nets open in SO4
+       and 0 of 111,109 in SO6, every one of the 1,403 ports labelled on its
+       pin.
      - No device is extracted or compared. The SRAM macros are taken as their
        LEF pins.
    * - Timing (SO4)
