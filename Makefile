@@ -94,3 +94,42 @@ eco-sources:
 	! find $(ECO_SOURCES).new -name '*.rej' -o -name '*.orig' | grep .
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	  else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES) && echo "eco: new patched copy in $(ECO_SOURCES)"; fi
+
+# The ECO starts only from release 1.1's routed DEF, that of run SO7
+ECO_BASE_DEF        = build/layout/rp_tile_final.def
+ECO_BASE_DEF_SHA256 = e1b082d1301fa9bd2725aa5fc8814e4cfcb26fd0496d24172f205aee1daff197
+ECO_RTL_LIST        = $$(ls $(CURDIR)/$(ECO_SOURCES)/rtl/*.v | sort | tr '\n' ' ')
+ECO_SYNTH_VARS      = SYNTH_RTL="$(ECO_RTL_LIST)" SYNTH_WORK=$(CURDIR)/$(ECO_WORK)/synth
+
+.PHONY: eco-base eco-synth eco-equivalence eco-patch eco-layout eco-equivalence-layout
+
+eco-base: layout-final
+	echo "$(ECO_BASE_DEF_SHA256)  $(ECO_BASE_DEF)" | sha256sum --check --strict
+
+# The patched copy, synthesized afresh, and its proof against the patched RTL
+eco-synth: eco-sources
+	$(MAKE) -f tools/synth.mk synth $(ECO_SYNTH_VARS)
+
+eco-equivalence: eco-synth
+	$(MAKE) -f tools/synth.mk eqcheck $(ECO_SYNTH_VARS)
+
+# The patch is derived again and must equal the committed eco/patch.tcl
+ECO_LEFS = $(addprefix build/platform/asap7_m7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+  fakeregfile_64x64.lef fakeregfile_128x64.lef)
+
+eco-patch: eco-synth synth
+	$(MAKE) -f tools/synth.mk eco-counters eco-read-patch
+	python3 eco/derive_patch.py --fresh $(ECO_WORK)/synth/rp_tile.v --base build/synth/rp_tile.v \
+	  --counters $(ECO_WORK)/counters/rp_counters.v --read-patch $(ECO_WORK)/read_patch/rp_read_patch.v \
+	  --lef $(ECO_LEFS) --out $(ECO_WORK)/patch.tcl
+	diff -u eco/patch.tcl $(ECO_WORK)/patch.tcl
+
+# The ECO on the base's routed database, through its final DEF, GDS, netlist
+# and SPEF in ECO_WORK
+eco-layout: eco-base eco-patch
+	$(MAKE) -f tools/pnr.mk layout-change
+
+eco-equivalence-layout: eco-layout
+	$(MAKE) -f tools/synth.mk equivalence-layout $(ECO_SYNTH_VARS) \
+	  LAYOUT_FINAL_NETLIST=$(CURDIR)/$(ECO_WORK)/rp_tile_final.v
