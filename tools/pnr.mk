@@ -466,3 +466,51 @@ layout-views: $(if $(filter $(LAYOUT_ECO),$(LAYOUT_VIEWS_DB)),layout-final)
 	$(MAKE) -f $(LAYOUT_MK) -j $(LAYOUT_VIEWS_JOBS) $(LAYOUT_VIEWS_READBACK)/lef.txt $(LAYOUT_VIEWS_TIMINGS)
 	python3 $(LAYOUT_ROOT)/scripts/check_views.py $(LAYOUT_VIEWS) $(LAYOUT_VIEWS_WORK) \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LAYOUT_ROOT)/flow/landing.tcl
+
+# Release 1.2: the functional ECO on release 1.1's routed database, in a
+# variant of its own. flow/eco_change.tcl applies the patch, places, stitches
+# and routes the new cells; the flow then makes the final report, extraction
+# and GDS as for any other variant.
+LAYOUT_CHANGE        = $(LAYOUT_WORK)/results/asap7/rp_tile/eco_1_2
+LAYOUT_CHANGE_FLOW   = $(MAKE) $(LAYOUT_FLOW_ARGS) FLOW_VARIANT=eco_1_2
+LAYOUT_CHANGE_SCRIPT = $(LAYOUT_ROOT)/flow/eco_change.tcl
+LAYOUT_CHANGE_PATCH ?= $(LAYOUT_ROOT)/eco/patch.tcl
+LAYOUT_CHANGE_REPAIR = $(LAYOUT_ROOT)/tools/eco_repair.tcl
+LAYOUT_CHANGE_FINISH = $(LAYOUT_ROOT)/flow/eco_change_finish.tcl
+LAYOUT_CHANGE_OUT   ?= $(LAYOUT_ROOT)/build/eco_1_2
+
+$(LAYOUT_CHANGE)/.change.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LAYOUT_MK) $(LAYOUT_CHANGE_SCRIPT) $(LAYOUT_CHANGE_PATCH) $(LAYOUT_CHANGE_REPAIR) \
+	  $(LAYOUT_CHANGE_FINISH) $(LAYOUT_ROOT)/flow/eco_procs.tcl \
+	  $(LAYOUT_SHIFT_SDC) $(LAYOUT_ECO)/6_final.odb \
+	  $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_RESULTS)/scan_chain_*.txt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(LAYOUT_CHANGE)/6_1_fill.odb; fi
+
+$(LAYOUT_CHANGE)/6_1_fill.odb: $(LAYOUT_CHANGE)/.change.sum
+	cp $(LAYOUT_ECO)/6_final.odb $(LAYOUT_CHANGE)/6_eco_change_input.odb
+	for sdc in 6_eco_change_input 6_eco_change_routed 6_eco_change_func 6_1_fill 6_final; do \
+	  cp $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_CHANGE)/$$sdc.sdc; done
+	cp $(LAYOUT_SHIFT_SDC) $(LAYOUT_CHANGE)/6_eco_change_shift_mode.sdc
+	rm -f $@
+	ECO_INPUT=6_eco_change_input.odb ECO_SDC=6_eco_change_input.sdc ECO_PATCH=$(LAYOUT_CHANGE_PATCH) \
+	  ECO_CHAINS=$(LAYOUT_RESULTS) ECO_OUTPUT=6_eco_change_routed.odb \
+	  $(LAYOUT_CHANGE_FLOW) run RUN_SCRIPT=$(LAYOUT_CHANGE_SCRIPT) RUN_LOG_NAME_STEM=6_eco_change
+	ECO_MODE=shift ECO_INPUT=6_eco_change_routed.odb ECO_SDC=6_eco_change_shift_mode.sdc \
+	  ECO_OUTPUT=6_eco_change_shift.odb \
+	  $(LAYOUT_CHANGE_FLOW) run RUN_SCRIPT=$(LAYOUT_CHANGE_REPAIR) RUN_LOG_NAME_STEM=6_eco_change_shift
+	ECO_MODE=func ECO_INPUT=6_eco_change_shift.odb ECO_SDC=6_eco_change_routed.sdc \
+	  ECO_OUTPUT=6_eco_change_func.odb \
+	  $(LAYOUT_CHANGE_FLOW) run RUN_SCRIPT=$(LAYOUT_CHANGE_REPAIR) RUN_LOG_NAME_STEM=6_eco_change_func
+	ECO_INPUT=6_eco_change_func.odb ECO_SDC=6_eco_change_func.sdc ECO_OUTPUT=6_1_fill.odb \
+	  $(LAYOUT_CHANGE_FLOW) run RUN_SCRIPT=$(LAYOUT_CHANGE_FINISH) RUN_LOG_NAME_STEM=6_eco_change_finish
+	test -s $@
+
+$(LAYOUT_CHANGE)/6_final.def: $(LAYOUT_CHANGE)/6_1_fill.odb
+	$(LAYOUT_CHANGE_FLOW) do-6_report do-gds
+
+.PHONY: layout-change
+layout-change:
+	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_CHANGE)/6_final.def
+	mkdir -p $(LAYOUT_CHANGE_OUT)
+	for kind in def gds v spef; do cp $(LAYOUT_CHANGE)/6_final.$$kind $(LAYOUT_CHANGE_OUT)/rp_tile_final.$$kind; done

@@ -58,3 +58,41 @@ eqcheck: $(SYNTH_WORK)/rp_tile_lanes$(LANES).v
 	tclsh $(SYNTH_ROOT)/tools/eqcheck.tcl -netlist $< -lanes $(LANES) -platform $(SYNTH_PLATFORM) \
 	  -work $(SYNTH_WORK)/eqcheck_lanes$(LANES) -stages $(SYNTH_WORK)/rp_tile_lanes$(LANES).stages \
 	  -threads $(SYNTH_THREADS) $(SYNTH_RTL)
+
+# Release 1.2's read side alone (eco/read_patch.v), for the ECO's patch. It
+# has no clock, so it is built for area from the same SS libraries and
+# don't-use list as the tile.
+ECO_READ_SOURCE  ?= $(SYNTH_ROOT)/eco/read_patch.v
+ECO_READ_NETLIST ?= $(SYNTH_ROOT)/build/eco_1_2/read_patch/rp_read_patch.v
+ECO_READ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(wildcard $(SYNTH_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+.PHONY: eco-read-patch
+eco-read-patch: $(ECO_READ_NETLIST)
+
+$(ECO_READ_NETLIST): $(ECO_READ_SOURCE) $(SYNTH_PLATFORM)/config.mk $(SYNTH_MK)
+	mkdir -p $(@D)
+	test $(words $(ECO_READ_LIBS)) -eq 15
+	cd $(@D) && TMPDIR=/tmp gatesyn --top rp_read_patch $(addprefix --lib ,$(ECO_READ_LIBS)) --threads 1 \
+	  $$(sed -n -E 's/^export\s+DONT_USE_CELLS\s*\+?=\s*//p' $(SYNTH_PLATFORM)/config.mk | \
+	     tr ' ' '\n' | grep . | sed 's/^/--dont-use /') \
+	  --dont-use 'DFFHQx4_ASAP7_75t_*' --same-polarity -o $@.new $< > $(@:.v=.log) 2>&1 || \
+	  { tail -n 20 $(@:.v=.log); exit 1; }
+	grep -h "FLOW-040" $(@:.v=.log)
+	mv $@.new $@
+
+# Release 1.2's counters alone (the patched rp_counters), for the ECO's patch
+ECO_COUNTERS_RTL     ?= $(addprefix $(SYNTH_ROOT)/build/eco_1_2/src/rtl/,rp_counters.v rp_clock_gate.v)
+ECO_COUNTERS_SDC     ?= $(SYNTH_ROOT)/eco/counters.sdc
+ECO_COUNTERS_NETLIST ?= $(SYNTH_ROOT)/build/eco_1_2/counters/rp_counters.v
+
+.PHONY: eco-counters
+eco-counters: $(ECO_COUNTERS_NETLIST)
+
+$(ECO_COUNTERS_NETLIST): $(ECO_COUNTERS_RTL) $(ECO_COUNTERS_SDC) $(SYNTH_ROOT)/tools/synth_eco.tcl $(SYNTH_PLATFORM)/config.mk
+	mkdir -p $(@D)
+	cd $(@D) && TMPDIR=/tmp gatesyn $(SYNTH_ROOT)/tools/synth_eco.tcl -platform $(SYNTH_PLATFORM) -top rp_counters \
+	  -sdc $(ECO_COUNTERS_SDC) -out $@.new $(ECO_COUNTERS_RTL) > $(@:.v=.log) 2>&1 || \
+	  { tail -n 20 $(@:.v=.log); exit 1; }
+	grep -h "FLOW-040" $(@:.v=.log)
+	mv $@.new $@
