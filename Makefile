@@ -17,7 +17,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG = signoff/rp_tile.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: test function early routed-check model signoff platform own-checks
+.PHONY: test function early routed-check model signoff signoff-base platform own-checks
 
 # CI
 test:
@@ -53,9 +53,15 @@ own-checks: routed-check layout-check layout-clock-report sim-scan-shift sim-res
 
 equivalence-layout sim-scan-shift layout-clock-report views: layout-final
 
-signoff: own-checks
+# Release 1.1's sign-off on the base, which is SO7's DEF byte for byte
+signoff-base: own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 SIGNOFF_WHOLE_CORES ?= 4
+
+# Release 1.2: the base, the ECO, the own checks of the ECO's layout, then the
+# ECO's configuration
+signoff: eco-own-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_1_2 -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars and compares the figures
@@ -133,3 +139,54 @@ eco-layout: eco-base eco-patch
 eco-equivalence-layout: eco-layout
 	$(MAKE) -f tools/synth.mk equivalence-layout $(ECO_SYNTH_VARS) \
 	  LAYOUT_FINAL_NETLIST=$(CURDIR)/$(ECO_WORK)/rp_tile_final.v
+
+# Release 1.2's function checks, and the own checks of the ECO's layout: routed
+# slack and SLVT share, floorplan and scan targets, insertion delay and skew,
+# the scan shift of every chain, the four-state bench and reset check of the
+# patched copy, the macro clock unit testbench on it, both equivalence proofs
+# and the views written from the ECO's database
+ECO_SIGNOFF_CONFIG = signoff/rp_tile_1_2.toml
+ECO_RESULTS        = build/layout/results/asap7/rp_tile/eco_1_2
+ECO_SIM_VARS       = SIM_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")" \
+  SIM_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")"
+
+.PHONY: eco-function eco-routed-check eco-layout-check eco-clock-report eco-scan-shift eco-bench-4state \
+  eco-reset-x eco-macro-clocks eco-views eco-own-checks eco-rerouted
+
+eco-function: eco-sources platform
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function -j $(SIGNOFF_CORES)
+
+eco-routed-check: eco-layout
+	$(MAKE) -f tools/pnr.mk layout-report
+	python3 scripts/check_routed.py build/layout/reports/asap7/rp_tile/eco_1_2/6_route_summary.rpt signoff/pending
+	python3 scripts/slvt_share.py $(ECO_WORK)/rp_tile_final.v
+
+eco-layout-check: eco-layout
+	$(MAKE) -f tools/pnr.mk layout-change-check
+
+eco-clock-report: eco-layout
+	$(MAKE) -f tools/pnr.mk layout-clock-report LAYOUT_CLOCK_DEF=$(CURDIR)/$(ECO_WORK)/rp_tile_final.def
+
+eco-scan-shift: eco-layout
+	scripts/scan_shift.sh --netlist $(ECO_WORK)/rp_tile_final.v --chains $(ECO_RESULTS) --out $(ECO_WORK)/scan_shift
+
+eco-bench-4state: eco-sources
+	$(MAKE) -f tools/sim.mk sim-bench-4state $(ECO_SIM_VARS) SIM_WORK=$(CURDIR)/$(ECO_WORK)/sim
+
+eco-reset-x: eco-synth
+	$(MAKE) -f tools/sim.mk sim-reset-x $(ECO_SIM_VARS) SIM_WORK=$(CURDIR)/$(ECO_WORK)/sim \
+	  SIM_NETLIST=$(CURDIR)/$(ECO_WORK)/synth/rp_tile.v
+
+eco-macro-clocks: eco-sources
+	RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO_WORK)/unit/macro_clock tests/unit/macro_clock_run.sh
+
+eco-views: eco-layout
+	$(MAKE) -f tools/pnr.mk layout-views LAYOUT_VIEWS_DB=$(CURDIR)/$(ECO_RESULTS) \
+	  LAYOUT_VIEWS=$(CURDIR)/$(ECO_WORK)/views
+
+# Nets whose wires the ECO changed, by cause
+eco-rerouted: eco-layout
+	python3 scripts/eco_rerouted.py $(ECO_BASE_DEF) $(ECO_WORK)/rp_tile_final.def --list $(ECO_WORK)/rerouted.txt
+
+eco-own-checks: eco-routed-check eco-layout-check eco-clock-report eco-scan-shift eco-bench-4state eco-reset-x \
+  eco-macro-clocks eco-equivalence eco-equivalence-layout eco-views eco-rerouted

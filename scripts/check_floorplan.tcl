@@ -323,11 +323,12 @@ proc clock_root {net} {
 }
 
 # The next flop on a chain, or whether the chain's port is reached, through any
-# buffers and inverters that repair put behind a flop's output
+# buffers and inverters that repair put behind a flop's output, up to 64 deep,
+# because the shift mode's hold repair of a routed layout chains dozens of them
 proc scan_next {net port} {
   set nets [list $net]
   set ended 0
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -48,6 +48,20 @@ step clock-tree   make layout-clock-report
 step scan-shift   make sim-scan-shift
 step views        make views
 
+# Release 1.2: the patched copy, and the ECO on the base's routed database
+step eco-function      make eco-function
+step eco-macro-clocks  make eco-macro-clocks
+step eco-bench-4state  make eco-bench-4state
+step eco-reset-x       make eco-reset-x
+step eco-equivalence   make eco-equivalence
+step eco-layout        make eco-layout
+step eco-floorplan     make eco-layout-check
+step eco-routing       make eco-routed-check
+step eco-layout-equivalence make eco-equivalence-layout
+step eco-clock-tree    make eco-clock-report
+step eco-scan-shift    make eco-scan-shift
+step eco-views         make eco-views
+
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -144,7 +144,29 @@ max = 2.0
 from_ns = 2808.645
 to_ns = 16590.705
 
-# The ECO keeps release 1.1's ports, pins, outline and placement
+# The ECO keeps release 1.1's ports, pins, pin order, outline and placement.
+# It removes no cell: the read side is laid over the response that release
+# 1.1's decode still gives every other address, so its gates keep their
+# function. Fill cells that gave way to new cells are put back elsewhere by
+# the flow and are not counted as cells.
 [frozen]
 start = "build/layout/rp_tile_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own targets: no base cell moves or goes, and resizes stay in place
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

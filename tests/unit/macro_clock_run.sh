@@ -4,6 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/unit/macro_clock}
+rtl=${RTL_DIR:-$root/rtl}
 seed=${SEED:-1}
 
 # The run takes under a second, so the C++ is built without optimization
@@ -12,7 +13,7 @@ mkdir -p "$out"
 verilator --binary --timing --timescale-override 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY \
   -j 3 --top-module macro_clock_tb --Mdir "$out" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  -y "$root/rtl" -y "$root/sim" \
+  -y "$rtl" -y "$root/sim" \
   "$root/tests/unit/macro_clock_tb.sv" > "$out/build.log" 2>&1 || {
     tail -n 30 "$out/build.log"
     echo "macro_clock_run: build failed"
