@@ -275,7 +275,7 @@ layout-final: layout-eco
 # Routed slack at SS and FF and the router's DRC count, of the base route and
 # of the ECO where it has been made
 layout-report:
-	for variant in $(LAYOUT_VARIANT) eco; do \
+	for variant in $(LAYOUT_VARIANT) eco eco_1_2; do \
 	  test -f $(LAYOUT_WORK)/results/asap7/rp_tile/$$variant/6_final.odb || continue; \
 	  $(MAKE) $(LAYOUT_FLOW_ARGS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/report_route.tcl \
 	    RUN_LOG_NAME_STEM=6_report_route || exit 1; \
@@ -514,3 +514,10 @@ layout-change:
 	$(MAKE) -f $(LAYOUT_MK) $(LAYOUT_CHANGE)/6_final.def
 	mkdir -p $(LAYOUT_CHANGE_OUT)
 	for kind in def gds v spef; do cp $(LAYOUT_CHANGE)/6_final.$$kind $(LAYOUT_CHANGE_OUT)/rp_tile_final.$$kind; done
+
+# Floorplan and scan targets of the ECO's final DEF
+.PHONY: layout-change-check
+layout-change-check:
+	CHECK_DEF=$(LAYOUT_CHANGE_OUT)/rp_tile_final.def CHECK_NETLIST=$(LAYOUT_CHANGE_OUT)/synth/rp_tile.v \
+	  CHECK_PLATFORM=$(LAYOUT_PLATFORM) CHECK_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+	  openroad -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
