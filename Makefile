@@ -186,7 +186,15 @@ eco-views: eco-layout
 
 # Nets whose wires the ECO changed, by cause
 eco-rerouted: eco-layout
-	python3 scripts/eco_rerouted.py $(ECO_BASE_DEF) $(ECO_WORK)/rp_tile_final.def --list $(ECO_WORK)/rerouted.txt
+	python3 scripts/eco_rerouted.py $(ECO_BASE_DEF) $(ECO_WORK)/rp_tile_final.def --list $(ECO_WORK)/rerouted.txt \
+	  --cells $(ECO_WORK)/cells_added.txt
+
+# The routed tile with the ECO's cells highlighted, and a close view of them
+.PHONY: eco-picture
+eco-picture: eco-rerouted
+	QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(CURDIR)/build/platform/asap7_m7 \
+	  LAYOUT_DEF=$(CURDIR)/$(ECO_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(CURDIR)/$(ECO_WORK)/pictures/eco \
+	  ECO_CELLS=$(CURDIR)/$(ECO_WORK)/cells_added.txt openroad -exit -no_init -threads 4 flow/eco_picture.tcl
 
 eco-own-checks: eco-routed-check eco-layout-check eco-clock-report eco-scan-shift eco-bench-4state eco-reset-x \
   eco-macro-clocks eco-equivalence eco-equivalence-layout eco-views eco-rerouted

@@ -75,4 +75,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_change_antennas.log
 slacks final
 
 close $report
+
+# The final report and the later sessions read constraints as written here,
+# with the tree's arrivals in the port budgets and the new cells in the lists
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
