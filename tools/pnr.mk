@@ -489,7 +489,7 @@ $(LAYOUT_CHANGE)/.change.sum: FORCE
 
 $(LAYOUT_CHANGE)/6_1_fill.odb: $(LAYOUT_CHANGE)/.change.sum
 	cp $(LAYOUT_ECO)/6_final.odb $(LAYOUT_CHANGE)/6_eco_change_input.odb
-	for sdc in 6_eco_change_input 6_eco_change_routed 6_eco_change_func 6_1_fill 6_final; do \
+	for sdc in 6_eco_change_input 6_eco_change_routed 6_eco_change_func; do \
 	  cp $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_CHANGE)/$$sdc.sdc; done
 	cp $(LAYOUT_SHIFT_SDC) $(LAYOUT_CHANGE)/6_eco_change_shift_mode.sdc
 	rm -f $@
