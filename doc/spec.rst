@@ -499,7 +499,16 @@ Counters
 
 The counters count in the core and are cleared by the core reset. A snapshot
 copies all of them in one core cycle into held registers, which the ring then
-reads at leisure. So the five values always belong to the same instant.
+reads at leisure. So the six values always belong to the same instant.
+
+The sixth counter, BATCH_STALL_CYCLES, came with release 1.2 (release 1.1 had
+five). It counts the cycles in which the input is held while a batch is open
+and its ``tlast`` beat has not been taken. STALL_CYCLES cannot show that,
+because it also counts the input held closed between batches. The ports
+cannot tell a stalled open batch from the next batch's first beat waiting
+after ``tlast``, so the input stage hands its ``batch_open`` and
+``input_closed`` registers to the counters, and the event is registered from
+them and the port signals like the other counters' events.
 
 
 Scan
@@ -513,7 +522,9 @@ after a first global placement, and a chain never ends on the first stage of a
 synchronizer. Until they are stitched, ``scan_out`` is tied low in the RTL.
 Clock gates take ``scan_en`` on their test input. The SRAMs and register files
 are not scanned. The project's scan shift simulation of run SO4's routed
-netlist shifted a walking bit through all 17 chains without an error.
+netlist shifted a walking bit through all 17 chains without an error. Release
+1.2's ECO adds its 97 flops to chain 6, which then holds 1,864 flops, and
+leaves the other chains as they were.
 
 
 Cell budget
@@ -1295,6 +1306,58 @@ while the tile is to be clock gated throughout. A bank is accessed in about
 41% of the cycles of sustained traffic, so about 41 mW of that can go. The
 ports, the function and the cycle timing are unchanged, and the testbench
 passes unchanged.
+
+Release 1.2 makes the second change, the batch stall counter at 0x0015 and
+ID's version 2 (0x0204). Its reason is the new function of release 1.2. The
+chip's software picks the splitters, and release 1.1 holds its sustained rate
+with 2.5% to spare on one seed, so the software needs to see how long the
+input stalls while a batch runs. The change touches the input stage, the top,
+the configuration block and the counters. It is made as an ECO on release
+1.1's routed database (see `Release 1.2 as an ECO`_), so release 1.1's RTL,
+testbench, model and flow stay as they were, and the change is a patch in
+``eco/`` that the build applies to a copy.
+
+
+Release 1.2 as an ECO
+=====================
+
+Release 1.2 is release 1.1's routed database with the new counter added by a
+scripted ECO, not a new implementation. ``make eco-layout`` rebuilds release
+1.1 from the checkout, stops unless its routed DEF is run SO7's byte for byte,
+and then runs the ECO in a layout variant of its own (``eco_1_2``).
+
+The patch comes from synthesis. The registers and clock gate that the fresh
+synthesis of the patched RTL has and release 1.1 lacks are new, and all lie in
+the counters. Their logic is taken from a synthesis of the patched
+``rp_counters`` alone, at a 450 ps clock, because on the layout no logic is
+rebuilt and the adders must arrive fast enough as drawn. The read side is a
+small module of its own (``eco/read_patch.v``). Release 1.1 answers a read of
+0x0015 with REFUSED and zero data, and ID with version 1, so the module lays
+the new answers over the ring node's registered response for those two
+addresses alone, and every gate of the old decode keeps its function for the
+other addresses. ``eco/derive_patch.py`` writes the result as
+``eco/patch.tcl``, which the build derives again and compares with the
+committed file. New registers keep the names of the fresh synthesis.
+
+The ECO script finds every base object by name and holds every base cell FIRM.
+New registers start beside the base register whose name they share most
+(``batch_stall_cycles[i]`` beside ``stall_cycles[i]``), logic at the mean of
+what it connects to, and the legalizer puts them on the nearest free sites.
+Fill cells give way and come back wherever the new cells leave room. The new
+clock gate is split like its peer, whose copies the tree builder made: one
+gate beside each copy of ``u_stall_cycles_gate``, on that copy's clock net.
+The new snapshot flops take the nearest copy of the snapshot gate. The 97 new
+flops join the nearest chain of ``clk`` as one run, behind the hold buffers
+that already sat between the two chain flops they go between. Nets that lost a
+pin lose their wires and are routed again, and nets that only gained pins keep
+their wires and are extended. The repair works on extracted wires with new
+buffers and in-place sizes alone, first in the shift mode and then in the
+functional mode, to release 1.1's margins (15 ps setup, 5 ps hold), while
+every base net that the ECO did not touch is held. A last step checks that no
+base cell moved and gives back the base cells' placement status.
+
+``runs/eco_1_2.rst`` gives the patch by unit and kind, the picture, the
+frozen figures and the comparison with run SO7.
 
 
 Verification
