@@ -480,24 +480,28 @@ ignored.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 15 14 58
+   :widths: 12 20 9 12 47
 
    * - Address
      - Name
      - Access
+     - Reset
      - Contents
    * - 0x0000
      - ID
      - R
-     - Bits 7:0 ``LANES``, bits 15:8 version (1). The value is 0x0104 with
-       four lanes.
+     - 0x0204
+     - Bits 7:0 ``LANES``, bits 15:8 version (2). The value is 0x0204 with
+       four lanes. Release 1.1 reads version 1 (0x0104).
    * - 0x0001
      - CONTROL
      - RW
+     - 0
      - Bit 0 ``enable``. Cleared by the ring reset.
    * - 0x0002
      - STATUS
      - R, W
+     - Bit 0 is 1
      - Bit 0 ``core_reset`` (synchronized from the core), where writing 1
        starts a clear. Bit 1 quiesce acknowledge (synchronized). Bit 2
        ``armed`` (splitter writes are accepted). Writes to other bits are
@@ -505,33 +509,53 @@ ignored.
    * - 0x0003
      - SNAPSHOT
      - R, W
+     - 0
      - A write starts a snapshot, whatever its data. Bit 0 reads 1 while a
        snapshot runs.
    * - 0x0010
      - ROWS_IN
      - R
+     - 0
      - Rows taken on ``s_axis``
    * - 0x0011
      - ROWS_OUT
      - R
+     - 0
      - Rows sent on ``m_axis``
    * - 0x0012
      - FILLS_OUT
      - R
+     - 0
      - Beats sent with ``tlast`` that carry at least one row (full and partial
        fills, not markers or empty end beats)
    * - 0x0013
      - BATCHES
      - R
+     - 0
      - Beats sent with ``tuser[8]``
    * - 0x0014
      - STALL_CYCLES
      - R
+     - 0
      - ``clk`` cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+   * - 0x0015
+     - BATCH_STALL_CYCLES
+     - R
+     - 0
+     - The cycles of STALL_CYCLES in which a batch is open and its ``tlast``
+       beat has not been taken (see `Batch stall cycles`_). 48 bits, like
+       the other counters. Release 1.1 has no such register and answers
+       REFUSED at this address.
    * - 0x0100 + h
      - SPLITTER h
      - W
+     - none
      - The splitter of heap index h, 0 to 254
+
+The reset values of the counters are those of the counters in the core after
+a core reset. A read returns the copy of the last snapshot (see
+`Counters and the snapshot`_). The splitters keep their values through both
+resets.
 
 Status
 ------
@@ -664,9 +688,9 @@ Software polls STATUS until ``armed`` is 1 and then writes the splitters.
 Counters and the snapshot
 -------------------------
 
-The five counters are 48 bits wide, count in the core domain, wrap at
+The six counters are 48 bits wide, count in the core domain, wrap at
 2\ :sup:`48`, and are cleared by a core reset. The ring reads held copies. A
-write to SNAPSHOT copies all five in the same ``clk`` cycle, and SNAPSHOT bit
+write to SNAPSHOT copies all six at the same ``clk`` edge, and SNAPSHOT bit
 0 reads 0 again once the copy is done and its handshake has closed. Software
 takes a snapshot, polls SNAPSHOT until bit 0 is 0, and then reads the
 counters. Values read before the first snapshot after a reset of either domain
@@ -676,6 +700,175 @@ A row counts at the edge where its beat transfers. STALL_CYCLES counts every
 cycle of stall, whether the cause is a full tile, a closed input after
 ``tlast``, a clear ``enable`` or the ``core_reset`` flag. Counters do not count
 while the core is in reset.
+
+Every counter registers what it sees at the ports for one edge before it
+adds it, so a counter moves one edge after the cycle that it counts. A copy
+loaded at edge s therefore holds the cycles and transfers up to edge s-2, and
+those at edges s-1 and s go into the next copy. This lag is the same for all
+six counters, so one copy always covers the same cycles in each of them. The
+load edge is not visible at the ports. It lies between the ring's write to
+SNAPSHOT and the first read of SNAPSHOT bit 0 as 0, and software sees the
+copy as the counts at one instant in that interval.
+
+Batch stall cycles
+------------------
+
+BATCH_STALL_CYCLES (new in release 1.2) counts the cycles of STALL_CYCLES in
+which a batch is open and its ``tlast`` beat has not been taken. It shows how
+long the input is held while a batch runs, whatever holds it: bank
+collisions, full lane queues, or back-pressure on ``m_axis`` that has filled
+the tile. The stalls of a closed input are left out, so STALL_CYCLES less
+BATCH_STALL_CYCLES is the time upstream waited between batches.
+
+The ports cannot tell every case apart. A stalled beat of an open batch and
+the next batch's first beat waiting after ``tlast`` both show ``tvalid`` 1,
+``tready`` 0 and ``tlast`` 0. The tile decides from its own batch state, which
+follows the transfers as described under `Batches`_: a batch opens at the
+edge where its first beat transfers, closes to new beats at the edge where
+its ``tlast`` beat transfers, and ends at the edge where its end beat
+(``tuser[8]``) transfers on ``m_axis``. A cycle counts when it starts with a
+batch open and not yet closed, and ``s_axis_tvalid`` is high and
+``s_axis_tready`` low in it. The cases at the edges of a batch follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 12 38
+
+   * - Cycle with ``tvalid`` 1 and ``tready`` 0
+     - STALL_CYCLES
+     - BATCH_STALL_CYCLES
+     - Reason
+   * - First beat of a batch waiting (``enable`` clear, ``core_reset`` set,
+       or the previous batch not yet ended)
+     - counts
+     - no
+     - The batch opens only when this beat transfers
+   * - Beat of an open batch held by banks or full lane queues
+     - counts
+     - counts
+     -
+   * - Beat of an open batch held because ``m_axis_tready`` is low
+     - counts
+     - counts
+     - Back-pressure reaches the input once the tile is full
+   * - The ``tlast`` beat itself, held
+     - counts
+     - counts
+     - Its batch is open until the beat transfers
+   * - Next batch's first beat, after the ``tlast`` beat and up to the edge
+       where the end beat transfers
+     - counts
+     - no
+     - The input is closed
+   * - Any beat after ``enable`` was cleared in mid-batch, until the
+       ``tlast`` beat transfers
+     - counts
+     - counts
+     - The batch runs to its ``tlast`` beat whatever ``enable`` does
+   * - Beat waiting after a core reset
+     - counts
+     - no
+     - The reset ends the open batch, and ``core_reset`` keeps the input
+       closed
+   * - Beat of an open batch during and after a ring reset
+     - counts
+     - counts
+     - The ring reset clears ``enable`` only, so the batch runs on
+
+A cycle with ``tvalid`` low counts in neither, and neither counts a cycle in
+which the beat transfers.
+
+Resets act on BATCH_STALL_CYCLES as on the other counters. A core reset
+clears it, and it holds only cycles that end at edge B+1 or later. Since the
+reset drops the open batch, a beat offered from the first cycle after the
+reset (the rest of the cut batch, say) counts in STALL_CYCLES alone until
+software clears ``core_reset`` and a beat opens a new batch. A ring reset
+neither clears nor stops the counters, and an open batch runs to its end
+with its stalls counted. Only the copy is lost, as for the other counters,
+so software takes a new snapshot after the ring reset.
+
+A snapshot can be loaded in a cycle that counts, for example while
+``m_axis_tready`` holds an open batch. That cycle is not in the copy (see
+above), nor is the cycle before it. Both go into the next copy, in both
+stall counters alike, so the difference of the two counters in one copy is
+exact even while they run.
+
+For example, take a batch of two beats whose second beat, carrying ``tlast``,
+waits two cycles behind a bank collision, followed at once by the first beat
+of the next batch. The flush of the batch is shown three cycles long to keep
+the table short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 10 24 19 19
+
+   * - Edge
+     - ``tvalid``
+     - ``tready``
+     - ``tlast``
+     - Event
+     - STALL_CYCLES
+     - BATCH_STALL_CYCLES
+   * - 1
+     - 1
+     - 1
+     - 0
+     - First beat transfers, batch opens
+     -
+     -
+   * - 2
+     - 1
+     - 0
+     - 1
+     - ``tlast`` beat held
+     - +1
+     - +1
+   * - 3
+     - 1
+     - 0
+     - 1
+     - ``tlast`` beat held
+     - +1
+     - +1
+   * - 4
+     - 1
+     - 1
+     - 1
+     - ``tlast`` beat transfers, input closes
+     -
+     -
+   * - 5
+     - 1
+     - 0
+     - 0
+     - Next first beat waits
+     - +1
+     -
+   * - 6
+     - 1
+     - 0
+     - 0
+     - Next first beat waits
+     - +1
+     -
+   * - 7
+     - 1
+     - 0
+     - 0
+     - End beat transfers on ``m_axis``
+     - +1
+     -
+   * - 8
+     - 1
+     - 1
+     - 0
+     - Next first beat transfers, next batch opens
+     -
+     -
+
+Over these edges STALL_CYCLES grows by 5 and BATCH_STALL_CYCLES by 2. In
+release 1.1 only STALL_CYCLES existed, and it could not tell the two kinds of
+wait apart.
 
 Handshakes across a reset
 -------------------------
@@ -802,7 +995,8 @@ Back-pressure
 
 While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat holds. Rows
 keep arriving until they must wait for places that are not yet read, and then
-the input stalls. No row is lost. STALL_CYCLES counts the cycles of stall.
+the input stalls. No row is lost. STALL_CYCLES and BATCH_STALL_CYCLES both
+count the cycles of stall while the batch is open.
 
 End of batch
 ------------
