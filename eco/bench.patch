@@ -478,58 +478,66 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      check_counters();
    endtask
  
-@@ -2208,7 +2319,10 @@
+@@ -2208,7 +2319,13 @@
  
    // Test: output back-pressure
    task automatic test_backpressure();
 +    int since;
 +    int low_since;
++    int stalled;
++    int releases;
++    int beats;
      bring_up(1'b1);
 +    mark_stalls();
  
      // Long back-pressure while the input runs
      out_mode = OUT_NEVER;
-@@ -2255,9 +2369,38 @@
+@@ -2255,6 +2372,44 @@
        wait_idle(40, 4000);
      end
  
 +    // A snapshot taken while the open batch stalls in every cycle: both stall
-+    // counters must be copied in the same cycle
++    // counters must be copied in the same cycle. One bucket's rows behind a
++    // held output jam the tile.
 +    out_mode = OUT_NEVER;
-+    push_bucket_rows('h0D, 160, 1'b0);
-+    since = cyc;
-+    while (tready_seen && cyc - since < 400)
++    push_bucket_rows('h0D, 160, 1'b1);
++    since   = cyc;
++    stalled = 0;
++    while (stalled < 100 && cyc - since < 2000) begin
 +      wait_core(1);
-+    wait_core(20);
++      stalled = (in_offering && !tready_seen) ? stalled + 1 : 0;
++    end
 +    since     = cyc;
 +    low_since = tready_low_samples;
 +    check_counters();
-+    if (tready_low_samples - low_since != cyc - since || !in_offering)
++    wait_core(1);
++    if (stalled < 100 || tready_low_samples - low_since != cyc - since || !in_offering)
 +      fail("backpressure: the input did not stall throughout the snapshot");
++
++    // The tlast beat held by a stall: the output lets one beat go at a time
++    // until the tlast beat waits at the input
++    tlast_stall_samples = 0;
++    releases = 0;
++    while (!batch_tlast_seen && !(in_q.size() == 0 && in_offering && tlast_stall_samples >= 20) && releases < 100) begin
++      beats    = out_beats;
++      out_mode = OUT_ALWAYS;
++      while (out_beats == beats)
++        wait_core(1);
++      out_mode = OUT_NEVER;
++      wait_core(30);
++      releases++;
++    end
 +    out_mode = OUT_ALWAYS;
-+    wait_input_drained(4000);
++    wait_batches(batches_done + 1, 8000);
 +    wait_idle(40, 4000);
++    if (tlast_stall_samples == 0)
++      fail("backpressure: the tlast beat was never stalled");
++    stall_case("backpressure: m_axis_tready held low in mid-batch, tlast beat held", 1'b1, 1'b0);
 +
      end_batch_with_tlast(20000);
      wait_idle(16, 400);
--    check_counters();
-+    stall_case("backpressure: m_axis_tready held low in mid-batch", 1'b1, 1'b0);
-+
-+    // The tlast beat held by a stall: one bucket's rows behind a slow output
-+    tlast_stall_samples = 0;
-+    out_mode = OUT_RANDOM;
-+    out_pct  = 10;
-+    push_bucket_rows('h0D, 160, 1'b1);
-+    wait_batches(batches_done + 1, 8000);
-+    out_mode = OUT_ALWAYS;
-+    wait_idle(16, 400);
-+    if (tlast_stall_samples == 0)
-+      fail("backpressure: the tlast beat was never stalled");
-+    stall_case("backpressure: tlast beat held by a stall", 1'b1, 1'b0);
-   endtask
- 
-   // Test: stalls across the macro levels (DR-3)
-@@ -2267,6 +2410,7 @@
+     check_counters();
+@@ -2267,6 +2422,7 @@
      logic [64:0] block_lo;
      logic [64:0] block_hi;
      int          since;
@@ -537,7 +545,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      bring_up(1'b0);
      key = rand64();
      key_range(key, block_lo, block_hi);
-@@ -2314,6 +2458,19 @@
+@@ -2314,6 +2470,19 @@
      out_mode = OUT_ALWAYS;
      wait_idle(16, 400);
      check_counters();
@@ -557,7 +565,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
    endtask
  
    // Test: register ring
-@@ -2332,7 +2489,7 @@
+@@ -2332,7 +2501,7 @@
  
      // Register map
      ring_read(ADDR_ID, rdata);
@@ -566,7 +574,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
        fail($sformatf("ID reads %h", rdata));
      ring_expect_status(1'b1, ADDR_ID, 64'h1234, ST_REFUSED);
      ring_read(ADDR_CONTROL, rdata);
-@@ -2346,7 +2503,7 @@
+@@ -2346,7 +2515,7 @@
        case (i)
          0: addr = 16'h0004;
          1: addr = 16'h000F;
@@ -575,7 +583,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
          3: addr = 16'h00FF;
          4: addr = 16'h01FF;
          5: addr = 16'h0200;
-@@ -2355,7 +2512,7 @@
+@@ -2355,7 +2524,7 @@
        ring_expect_status(1'b0, addr, 64'd0, ST_REFUSED);
        ring_expect_status(1'b1, addr, rand64(), ST_REFUSED);
      end
@@ -584,7 +592,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
        ring_expect_status(1'b1, ADDR_COUNTER + 16'(i), rand64(), ST_REFUSED);
      ring_expect_status(1'b0, ADDR_SPLITTER, 64'd0, ST_REFUSED);
      ring_expect_status(1'b0, ADDR_SPLITTER + 16'd200, 64'd0, ST_REFUSED);
-@@ -2389,8 +2546,20 @@
+@@ -2389,8 +2558,20 @@
      end
      ids.delete();
      wait_ring(14);
@@ -606,7 +614,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      poll_status(0, 1'b0, 20);
  
      // Other tiles' flits passing through
-@@ -2503,6 +2672,9 @@
+@@ -2503,6 +2684,9 @@
      wait_core(30);
      if (!batch_open || m_axis_tvalid !== 1'b1)
        fail("no batch open with a waiting output beat before the core reset");
@@ -616,7 +624,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      reset_drops_input   = 1'b1;
      reset_cancels_offer = 1'b0;
      rst_n_next = 1'b0;
-@@ -2518,6 +2690,11 @@
+@@ -2518,6 +2702,11 @@
        fail("reset marker did not leave");
      if (batch_open)
        fail("a batch started before core_reset was cleared");
@@ -628,7 +636,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      poll_status(0, 1'b1, 20);
      target = batches_done + 1;
      open_input();
-@@ -2563,8 +2740,10 @@
+@@ -2563,8 +2752,10 @@
      bring_up(1'b1);
      ring_bg_pct  = 60;
      ring_bg_ours = 1'b1;
@@ -640,7 +648,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      target   = batches_done + 1;
      out_mode = OUT_RANDOM;
      out_pct  = 80;
-@@ -2574,11 +2753,13 @@
+@@ -2574,11 +2765,13 @@
      void'(ring_post(1'b0, ADDR_CONTROL, 64'd0, 1'b0));
      void'(ring_post(1'b0, ADDR_STATUS, 64'd0, 1'b0));
      wait_ring(3);
@@ -654,7 +662,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
      void'(ring_post(1'b0, ADDR_ID, 64'd0, 1'b0));
      id = ring_post(1'b0, ADDR_CONTROL, 64'd0, 1'b0);
      wait_driven(id);
-@@ -2598,7 +2779,12 @@
+@@ -2598,7 +2791,12 @@
      ring_ok(ADDR_CONTROL, 64'd1);
      wait_batches(target, 2000);
      wait_idle(16, 400);
@@ -668,7 +676,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
    endtask
  
    // Test: cases of the second review (SR-1 to SR-3)
-@@ -2823,7 +3009,7 @@
+@@ -2823,7 +3021,7 @@
        end
        if (rdata[0])
          fail("snapshot cut by a core reset never completed");
@@ -677,7 +685,7 @@ diff -ruN a/tb/rp_tile_tb.sv b/tb/rp_tile_tb.sv
          ring_read(ADDR_COUNTER + 16'(i), rdata);
          if (rdata != 64'd0)
            fail($sformatf("counter 0x%0h reads %0d after a snapshot taken across a core reset", 'h10 + i, rdata));
-@@ -3061,14 +3247,19 @@
+@@ -3061,14 +3259,19 @@
      snap_start_k       = -FAR;
      clear_start_k      = -FAR;
      snap_pending       = 1'b0;
