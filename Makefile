@@ -150,8 +150,11 @@ ECO_RESULTS        = build/layout/results/asap7/rp_tile/eco_1_2
 ECO_SIM_VARS       = SIM_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")" \
   SIM_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")"
 
-.PHONY: eco-function eco-routed-check eco-layout-check eco-clock-report eco-scan-shift eco-bench-4state \
+.PHONY: eco-model eco-function eco-routed-check eco-layout-check eco-clock-report eco-scan-shift eco-bench-4state \
   eco-reset-x eco-macro-clocks eco-views eco-own-checks eco-rerouted
+
+eco-model: eco-sources
+	python3 $(ECO_SOURCES)/model/rp_model.py selftest
 
 eco-function: eco-sources platform
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function -j $(SIGNOFF_CORES)

@@ -49,6 +49,7 @@ step scan-shift   make sim-scan-shift
 step views        make views
 
 # Release 1.2: the patched copy, and the ECO on the base's routed database
+step eco-model         make eco-model
 step eco-function      make eco-function
 step eco-macro-clocks  make eco-macro-clocks
 step eco-bench-4state  make eco-bench-4state
