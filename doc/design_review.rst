@@ -15,7 +15,10 @@ against the statement of work, the released grid and the sign-off command's
 rules in one pass, which found DR-15 to DR-19. The release 1.1 job that gates
 the macros' clocks and feeds the lanes on M4 and M5 was read in the same way
 against the statement of work, run SO6's layout and records, the kit's macro
-views and the sign-off command's rules, which found DR-20 to DR-25.
+views and the sign-off command's rules, which found DR-20 to DR-25. The
+release 1.2 job, which adds the batch stall counter as an ECO on release 1.1's
+routed database, was read in the same way against the statement of work, the
+released design and the sign-off command's rules, which found DR-26 to DR-32.
 
 The last column names what covers each case as built. A name in code font,
 such as ``collisions``, is a run of the tile's testbench (``+test=collisions``).
@@ -496,6 +499,84 @@ partial, the row says so.
        caught, no survivor on a read gate's enable), and the unit testbench,
        which fails on a copy whose read gates take the data stage's valid bit
        too (``runs/README.rst``).
+   * - DR-26
+     - The read decode and ID change is made by removing the old gates, and
+       the frozen table's keep list drops ``placement`` to let them go. Then
+       nothing checks that the base cells stayed where they were, and a
+       legalizer that shifts a base cell to make room passes.
+     - serious
+     - ``placement`` stays in the keep list. No cell is removed: the read side
+       is laid over the old response for 0x0015 and ID alone, so the old
+       gates keep their function. The ECO holds every base cell FIRM and its
+       last step stops if one moved.
+     - Sign-off's frozen check (placement, 0 changes) with ``cells_moved`` and
+       ``cells_removed`` held to 0 as goals, and the finishing step's own
+       comparison of every base cell's place and orientation.
+   * - DR-27
+     - The ECO edits the frozen RTL and rebuilds its base from a commit in
+       history. CI builds only the head, so the ECO never runs there, and a
+       shallow clone has no history to build the base from.
+     - serious
+     - Release 1.1's RTL, testbench, model and flow stay as they are, and
+       make rebuilds the base from the checkout. The change is
+       ``eco/rtl.patch`` and ``eco/bench.patch``, applied to a copy, and the
+       build stops unless the base's routed DEF is run SO7's.
+     - CI's eco steps (the patched copy's bench, coverage and mutants, the
+       base's DEF against SO7's SHA-256, the ECO through its route, the proof
+       against the patched RTL), and ``make signoff`` from a clean checkout.
+   * - DR-28
+     - The counter is built from the ports alone. After ``tlast`` the next
+       batch's first beat waits with ``tvalid`` 1, ``tready`` 0 and
+       ``tlast`` 0, exactly as a stalled beat of an open batch does, so the
+       closed input between batches is counted as a batch stall.
+     - serious
+     - The input stage brings its ``batch_open`` and ``input_closed``
+       registers to the counters, and the event is registered from them and
+       the port signals.
+     - ``collisions`` (the next batch's first beat waiting after ``tlast``:
+       only STALL_CYCLES moves), and the reference model's self-test of every
+       edge. A copy counting without ``input_closed`` fails ``collisions`` and
+       ``end_of_batch``.
+   * - DR-29
+     - The sixth snapshot copy crosses into the ring domain like the other
+       five, but no crossing entry names it, and the layout's written
+       constraints list the five copies by name. The ECO timed it as an
+       ordinary ``clk`` to ``ring_clk`` path and missed by 563 ps.
+     - serious
+     - The qualified crossing names the sixth copy. The ECO reads the source
+       constraints, whose ``u_config.u_counters.snapshot_*`` takes in the new
+       copy, and writes its constraints again once the new cells exist.
+     - Sign-off's crossings and exceptions checks on the ECO's layout, and its
+       slack check in both modes.
+   * - DR-30
+     - The router may reroute only the nets that the ECO touched. A new cell
+       that covers a base pin's way in then leaves that pin unreachable
+       (DRT-1231), and rerouting a clock net whole moves its trunk and shifts
+       the arrival at every sink.
+     - serious
+     - The router may move other wires to make way, and each such net is
+       listed. A net that only gained pins keeps its wires and is extended,
+       so no clock trunk is drawn again.
+     - ``make eco-rerouted`` (nets by cause, two clock nets among those the
+       router moved) and the clock report on the ECO's layout, insertion and
+       skew against release 1.1's (``runs/eco_1_2.rst``).
+   * - DR-31
+     - BATCH_STALL_CYCLES also counts output back-pressure that reaches the
+       input, so software that reads it as bank collisions picks the wrong
+       splitters.
+     - minor
+     - The interface states that it counts whatever holds the input, with the
+       example of ``m_axis_tready`` held low in mid-batch.
+     - ``backpressure`` (``m_axis_tready`` low in mid-batch: the counter
+       moves).
+   * - DR-32
+     - The chain nearest to the new flops can be chain 16 on ``ring_clk``,
+       because the counters sit beside the ring node. The new ``clk`` flops
+       would then share a chain with another clock.
+     - minor
+     - The ECO takes only chains 0 to 15, which are on ``clk``.
+     - The floorplan and scan check on the ECO's DEF (no chain mixes clocks)
+       and the scan shift of every chain.
 
 The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have one planted fault,
 eight in all. The runs that must catch them are ``collisions`` for DR-1,
