@@ -31,12 +31,13 @@ if {![llength $cells]} {
   error "eco_picture: no cell listed in $::env(ECO_CELLS)"
 }
 
-# Area of the new cells, with a margin
+# Area of the patch's cells, repair buffers aside, with a margin
 set x0 1e12
 set y0 1e12
 set x1 -1e12
 set y1 -1e12
 foreach inst $cells {
+  if {![string match eco_1_2_* [$inst getName]] && ![string match *batch_stall* [$inst getName]]} continue
   set box [$inst getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
@@ -63,10 +64,10 @@ proc draw_pictures {stem cells area} {
   gui::set_display_controls "Layers/M1" visible true
   gui::set_display_controls "Nets/*" visible false
 
-  # Names are matched as patterns, so each is quoted whole
+  # Names are matched as glob patterns, so each character that means
+  # something there matches as any one character
   foreach inst $cells {
-    set pattern "^[regsub -all {[][$.\\*+?(){}|^]} [$inst getName] {\\&}]\$"
-    select -type Inst -name $pattern -highlight 0
+    select -type Inst -name [string map {\\ ? [ ? ] ? * ?} [$inst getName]] -highlight 0
   }
   save_image -resolution $resolution ${stem}_tile.png
   save_image -area $area -width 800 ${stem}_area.png
