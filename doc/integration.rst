@@ -25,6 +25,29 @@ The behaviour at the ports and registers is specified in the *rp_tile
 interface* document, and the design in the *rp_tile specification*.
 
 
+Release 1.2
+===========
+
+Release 1.2 adds one register, BATCH_STALL_CYCLES at 0x0015, which counts
+the cycles in which the input stalls while a batch is open, and ID's version
+becomes 2, so ID reads 0x0204 with four lanes (0x0104 in release 1.1). A read
+of 0x0015 follows the rules of the other counters (BUSY while a snapshot
+runs), and a write is REFUSED. In release 1.1 both were REFUSED. The *rp_tile
+interface* document gives the counting rule at every edge of a batch.
+
+The change was made as an ECO on release 1.1's routed database, so the chip
+sees little of it. The pins, the outline and the LEF abstract are unchanged:
+the abstract written from the ECO's database equals release 1.1's byte for
+byte. The netlist, SPEF, GDS and the Liberty views are written again from
+the ECO's database and read back as before, and every port's slack through the
+new Liberty lies within 5.3 ps of the flat netlist's at every corner (the
+readback of ``make eco-views``). The port budgets, the clock pins, the
+landing sites and the supply pins are release 1.1's. The figures below that
+come from release 1.1's layout describe release 1.2 as well, except where this
+section gives a new one. ``make eco-views`` writes the views to
+``build/eco_1_2/views``.
+
+
 Pins
 ====
 
