@@ -1,9 +1,10 @@
 # rp_tile: RTL, testbench, layout and sign-off
 #
 #   make test       what CI runs on every landing
-#   make signoff    every level from a clean checkout to GDS, the project's own checks, then the sign-off command
-#   make views      hand-off views of the routed tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-#                   of both modes) and their readback
+#   make signoff    release 1.2: the base and its ECO from a clean checkout to GDS, the project's own checks,
+#                   then the sign-off command on the ECO's configuration
+#   make eco-views  release 1.2's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
+#                   both modes) and their readback; make views gives release 1.1's
 #   make model      the protocol models (outside CI)
 
 SHELL := /bin/bash
