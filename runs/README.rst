@@ -15,7 +15,8 @@ for the feeds a chip can build, and the estimate's calibration),
 (SO6's layout on the traffic window, and where its drop is spent),
 ``macro_clock_gates.rst`` (the macros' clock gates and their tree),
 ``ir_gated.rst`` (the first gated layout's power and drop),
-``signoff_so7.rst`` (the whole sign-off run of release 1.1's layout) and
+``signoff_so7.rst`` (the whole sign-off run of release 1.1's layout),
+``eco_1_2.rst`` (release 1.2's ECO), ``signoff_so9.rst`` (its first record run) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -63,6 +64,13 @@ L3g    L3 on K1's netlist and tree                global route    +30.6     0   
 L3m    L3g, group channels' mouths kept clear     ECO             +19.2     0          +8.8      0         0      n/a       44,114
 SO7    clean checkout of 2aef3a6, make signoff    sign-off        +23.7     0          +8.7      0         0      108,016   43,797
 SO8    a31aec6, make signoff with release bars    sign-off        +23.7     0          +8.7      0         0      108,016   43,797
+E1     1.2 ECO, cones of the tile's synthesis     ECO             -888.2    -23,671    -31.5     n/a       0      n/a       n/a
+E2     E1, gate split, both modes one session     ECO             -3,911    -8.19e6    +8.4      n/a       0      n/a       n/a
+E3     E2, one session a mode                     ECO             -563.4    -23,018    +8.4      n/a       0      n/a       n/a
+E4     E3, counters' synthesis at 450 ps          ECO             -513.6    -22,518    +7.1      n/a       0      n/a       n/a
+E5     E4, source constraints                     ECO             +19.1     0          +5.8      n/a       0      n/a       n/a
+E6     E5, untouched base nets held               ECO             +19.1     0          +5.8      n/a       0      108,438   n/a
+SO9    clean checkout of 60f1af8, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -135,8 +143,18 @@ sign-off's, and its area is sign-off's cell area (18,329 um\ :sup:`2`) plus
 the macros. SO8 is ``make signoff`` with the sign-off command's release bars
 from a clean checkout of a31aec6, which adds SO7's recorded figures. It
 built the same routed DEF, passed every check with its figures equal to SO7's
-(``signoff_so8.rst``), and a31aec6 is release 1.1. The README's figures come
-from SO7.
+(``signoff_so8.rst``), and a31aec6 is release 1.1.
+
+E1 to E6 are release 1.2's ECO on SO7's routed DEF, in the working checkout
+(``eco_1_2.rst``). Their WNS, TNS and hold are the ECO script's own, on
+extracted wires in the functional mode after its repair (E1 had none), and
+their DRC is the router's count at the end of the ECO. The global route of an
+ECO covers only the nets it touches, so no overflow is given.
+SO9 is ``make signoff SIGNOFF_FLAGS=--record`` of release 1.2 from a clean
+checkout of 60f1af8: it rebuilt E6's layout byte for byte and passed every
+check but the planted faults, one of whose builds the patched copy's make
+rule refused (``signoff_so9.rst``). Its WNS and hold are sign-off's, and its
+area is sign-off's cell area (18,390 um\ :sup:`2`) plus the macros.
 
 Mutants
 -------

@@ -14,7 +14,49 @@ through microbumps landed on the tile's M7.
 
 ![Routed layout, run SO7](runs/layout_routed.png)
 
-## Release 1.1
+Release 1.2's ECO cells, highlighted on the routed tile (run SO9's build):
+![ECO cells of release 1.2](runs/eco_1_2_tile.png)
+
+## Release 1.2
+
+Release 1.2 adds a sixth counter, BATCH_STALL_CYCLES at 0x0015, which counts
+the cycles in which the input stalls while a batch is open, and ID's version
+becomes 2 (0x0204). It is made as an ECO on release 1.1's routed database,
+not as a new implementation (`doc/spec.rst`, RTL freeze and Release 1.2 as an
+ECO; `doc/design_review.rst`, DR-26 to DR-32):
+
+* Release 1.1's RTL, testbench, model, flow and `signoff/rp_tile.toml` are
+  unchanged, and make rebuilds release 1.1's routed database from the
+  checkout. `make eco-layout` stops unless that DEF is run SO7's byte for
+  byte (SHA-256 `e1b082d1...`).
+* The change is `eco/rtl.patch` and `eco/bench.patch`, which `make
+  eco-sources` applies to a copy in `build/eco_1_2/src`. The copy is
+  synthesized afresh and proved equal to its RTL, and its testbench checks all
+  six counters in every run that reads them.
+* The patch is derived from synthesis (`eco/derive_patch.py`, written to
+  `eco/patch.tcl` and checked against it in every build) and applied by
+  `flow/eco_change.tcl`, which finds every object by name, holds every base
+  cell in place, splits the new clock gate like its peer, joins the 97 new
+  flops to chain 6, routes the touched nets and repairs on extracted wires
+  with new buffers and sizes alone (`runs/eco_1_2.rst`).
+* `signoff/rp_tile_1_2.toml` (name `rp_tile-1.2`) includes the same locked
+  limits, adds a `[frozen]` table on release 1.1's routed DEF (ports, pins,
+  pin order, outline, placement) with `cells_moved` and `cells_removed` held to
+  0 as goals, names the sixth snapshot copy in its crossing, and proves the
+  ECO's netlist against the fresh synthesis and the patched RTL.
+
+Release 1.2 is not yet released. Run SO9, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `60f1af8`, rebuilt the base
+(SO7's DEF byte for byte) and the ECO, passed the own checks, and passed 29
+sign-off checks, among them frozen (no base cell moved or removed), equiv, rtl,
+crossings, slack, power, ir (1.921% on `VDD`, goal met), drc, lvs and goals.
+It failed `faults`: one planted fault's build stopped in `make eco-sources`,
+which took a file that the fault's patch left beside the sources for a failed
+patch (`runs/signoff_so9.rst`). The rule is fixed (`1d92d21`) and the fault
+check alone then caught 8 of 8. SO9's rows of `runs/signoff.csv` were not
+committed. Release 1.2 needs a whole record run and then a release run, each
+from a clean checkout; until then release 1.1 is the release.
+
 
 Release 1.1 judges the tile's IR drop at the chip's microbump landing sites
 against its 2% share of the 3% a rail (14 mV), which run SO6 missed at
@@ -51,9 +93,9 @@ locked limits and testbench beside it, passed the project's own checks
 PASS under the sign-off command's release bars: 30 checks passed, nothing
 open, and record found all 17 recorded figures equal to SO7's
 (`runs/signoff_so8.rst`). Its routed DEF is SO7's byte for byte. The commits
-after `a31aec6` on main change documents, run records, comments of the unit
-benches and the wording of the path record's generator, and no build input
-of the tile.
+after `a31aec6` change no build input of release 1.1's layout: release 1.2's
+work adds its own files and make rules beside them, and `make signoff-base`
+runs release 1.1's sign-off on the base.
 
 ## Release 1.0
 
@@ -86,35 +128,37 @@ configuration.
 
 ## Targets and results
 
-The results are run SO7's, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `2aef3a6` on main; release 1.0's are in
+The results are those of release 1.2's layout in run SO9, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `60f1af8`, which
+passed every check but the planted faults (see Release 1.2). Release 1.1's
+are in `runs/signoff_so7.rst` and `runs/signoff_so8.rst`, release 1.0's in
 `runs/signoff_so4.rst` and `runs/signoff_so5.rst`. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's assumed
 macro power, so they are estimates.
 
-| Target | Limit | Result (run SO7) |
+| Target | Limit | Result (run SO9) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +23.7 ps at SS, +103.4 at TT, +144.3 at FF (sign-off, extracted) |
-| Hold, also at the fast corner | 8 ps uncertainty | hold slack +8.7 ps at FF in both modes, +13.4 at TT, +21.3 at SS |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +24.4 ps at SS, +102.2 at TT, +144.6 at FF (sign-off, extracted) |
+| Hold, also at the fast corner | 8 ps uncertainty | hold slack +5.7 ps at FF in both modes, +13.4 at TT, +21.3 at SS |
 | Register ring clock | 100 MHz, asynchronous | met; every crossing listed and passed (`crossings`) |
-| Scan shift | 100 MHz | setup slack +300.2 ps at SS, hold as above |
+| Scan shift | 100 MHz | setup slack +215.5 ps at SS, hold as above |
 | Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; `sdc`, `constrained` and `clocks` pass |
-| Clock insertion delay | at most 380 ps | clk 343.2 ps at SS, ring_clk 160.0 ps (project's clock report) |
-| Clock skew | within 60 ps | clk 50.5 ps at SS, 40.8 at TT, 39.6 at FF; ring_clk 5.7 ps |
-| Macro clock pins | gated, slew within 60 ps | 40 gates; slew at most 26.7 ps at TT (38.2 at SS); macros 2.7 ps after the flops' mean at SS |
+| Clock insertion delay | at most 380 ps | clk 347.1 ps at SS, ring_clk 161.4 ps (project's clock report) |
+| Clock skew | within 60 ps | clk 53.8 ps at SS, 45.0 at TT, 47.3 at FF; ring_clk 7.3 ps |
+| Macro clock pins | gated, slew within 60 ps | 40 gates; slew at most 26.9 ps at TT (38.4 at SS); macros 4.0 ps after the flops' mean at SS |
 | Fanout | 30, derived in `doc/spec.rst` (Electrical limits) | worst 30 in both modes at every corner (`electrical`) |
-| SLVT share | at most 28% of cells | 9.4% of the routed layout's 108,016 cells |
-| Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,767; every chain flushed in simulation |
-| Clock gating | throughout | 346 clock gates after synthesis, 40 of them on the macros' clock pins, 1,641 in the routed netlist once the tree builder has copied them |
+| SLVT share | at most 28% of cells | 9.4% of the routed layout's 108,438 cells |
+| Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,864; every chain flushed in simulation |
+| Clock gating | throughout | 347 clock gates in the patched copy's synthesis, 40 of them on the macros' clock pins, 1,647 in the routed netlist with the tree builder's and the ECO's copies |
 | Outline | 1.5 by 1, 63% start; die area at most 67,213 um2 | die 317.52 x 211.68 um (67,212.6 um2), core 308.88 x 203.04 um, fixed at RTL freeze |
 | Layers | M1 to M7 only | nothing above M7; router 0 markers, DRC deck 0 violations |
 | Grid share of M6 and M7 tracks over the rows | at most 30% | worst 40 um window: M6 28.0%, M7 28.9% (grid stage) |
-| Static IR drop | within 3% a rail; the tile's 2% as a goal | 1.92% (13.45 mV) on VDD, 1.48% (10.34 mV) on VSS, fed at the 40 landing sites alone (sign-off, traffic window): goal met |
+| Static IR drop | within 3% a rail; the tile's 2% as a goal | 1.92% (13.45 mV) on VDD, 1.48% (10.3 mV) on VSS, fed at the 40 landing sites alone (sign-off, traffic window): goal met |
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
-| Size | about 80,000 cells, 28 macros | 84,352 synthesized cells at LANES = 4 (`size`), 28 macros |
-| Power | none stated | 174.9 mW on the workload's traffic window at TT, 105.6 mW of it in the macros (216.4 mW on run SO6's ungated layout) |
+| Size | about 80,000 cells, 28 macros | 84,746 synthesized cells at LANES = 4 (`size`), 28 macros |
+| Power | none stated | 175.0 mW on the workload's traffic window at TT, 105.6 mW of it in the macros (174.9 mW on release 1.1's layout, 216.4 mW on run SO6's ungated one) |
 
 ## What is closed and what is open
 
@@ -124,6 +168,15 @@ since, for a reason from a report: the macros' ungated clock pins took
 fixed with the freeze (`doc/spec.rst`, Outline).
 
 Closed, each on the runs named above:
+
+* Release 1.2's counter, specified (`doc/interface.rst`, Batch stall
+  cycles), patched (`eco/rtl.patch`, `eco/bench.patch`) and tested on the
+  patched copy: the testbench checks all six counters in every run that reads
+  them, with the cases of DR-28 and DR-31, 100% line and branch coverage and
+  mutants at 28 of 30 and 19 of 20. The ECO on the rebuilt base, with no base
+  cell moved or removed, in CI and in `make signoff`, its layout judged by
+  run SO9 and the own checks (`runs/eco_1_2.rst`), and the views written from
+  its database and read back (the LEF equal to release 1.1's).
 
 * Release 1.1's three changes and their records: the traffic window
   (`runs/ir_window.rst`, with the drop's breakdown by segment from sign-off's
@@ -169,6 +222,15 @@ Closed, each on the runs named above:
 
 Open, and known weaknesses:
 
+* Release 1.2's whole record run and its release run: SO9 failed the
+  planted-fault check on a make rule that is fixed since, and no whole run has
+  passed on the fix (see Release 1.2).
+* The ECO left hold at +5.7 ps at FF, 3 ps less than release 1.1's, above the
+  flow's 5 ps margin.
+* Release 1.1's documents gave `clk` 343.2 ps and 50.5 ps at SS, while the
+  clock report and sign-off give 347.1 ps and 53.8 ps on SO7's DEF (SO8); the
+  source of the earlier figures was not traced (`runs/eco_1_2.rst`).
+
 * The wide M5 pairs in the lanes take 62% of the rows' free M5 tracks, and
   the router moved most of their M5 wire to M3 and M7 (`runs/grid_lanes.rst`).
   M4 carries no supply straps, because the grid builder then leaves the rails
@@ -176,7 +238,7 @@ Open, and known weaknesses:
 * A register file's read clock runs whenever the stage that presents its
   address holds a row (97% of the traffic's cycles), because the stall arrives
   too late to gate it; the files gained little from their gates.
-* The flops of `clk` spread over 50.5 ps at SS, within the 60 ps limit but
+* The flops of `clk` spread over 53.8 ps at SS, within the 60 ps limit but
   wider than release 1.0's 40.6 ps. The plan's clock budget (macros about
   25 ps ahead of the flops) is not met; the macros come 2.7 ps after the
   flops' mean (`doc/design_review.rst`, DR-13).
@@ -210,8 +272,15 @@ simulator, synthesis and its equivalence proof, the four-state reset check, the
 layout flow at full size through detailed routing, the early sign-off run on the
 placed layout, the floorplan and scan check, the equivalence of the routed
 netlist, and the checks of the routed layout and the views listed in
-`scripts/run_ci.sh`. It fails on a router DRC marker, an antenna violation or
-negative slack that `signoff/pending` does not list. Other targets:
+`scripts/run_ci.sh`. For release 1.2 it then runs the patched model's
+self-test and the sign-off command's function checks on the patched copy, the
+macro clock unit testbench, the four-state bench and the reset check on it,
+the proof of its synthesis, the ECO on the rebuilt base (which first checks
+the base's DEF against SO7's and the patch against a fresh derivation), the
+floorplan and routed checks of the ECO's layout, its proof against the
+patched copy's synthesis, its clock report, the scan shift of its chains and
+its views. It fails on a router DRC marker, an antenna violation or negative
+slack that `signoff/pending` does not list. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -221,7 +290,11 @@ negative slack that `signoff/pending` does not list. Other targets:
 | `make early` | the sign-off command's early run on the placed layout |
 | `make views` | the hand-off views in `build/layout/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of both modes) and their readback in fresh timer sessions |
 | `make own-checks` | the project's own checks of the routed layout (routed slack, SLVT share, floorplan and scan, clock insertion and skew, scan shift, four-state reset, both equivalence proofs, views) |
-| `make signoff` | the layout from a clean checkout, the own checks, then the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | release 1.2: the base and the ECO from a clean checkout, the ECO's own checks (`make eco-own-checks`), then the whole sign-off run of `signoff/rp_tile_1_2.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff-base` | release 1.1's own checks and sign-off run of `signoff/rp_tile.toml` on the base |
+| `make eco-sources`, `eco-synth`, `eco-patch` | the patched copy in `build/eco_1_2/src`, its synthesis, and the patch derived again and compared with `eco/patch.tcl` |
+| `make eco-layout` | the base, its DEF checked against SO7's, then the ECO through its final DEF, GDS, netlist and SPEF in `build/eco_1_2` |
+| `make eco-views`, `eco-picture`, `eco-rerouted` | release 1.2's hand-off views in `build/eco_1_2/views` with their readback, the pictures of the ECO's cells, and the nets it rerouted by cause |
 | `make layout-ir` | the project's static IR estimate of a layout under the landing feed, whole M7 and strap ends (`runs/ir_feed.rst`) |
 | `make layout-usage` | the global route's use of each layer in the lanes' rows, over their register files and over the die (`runs/grid_lanes.rst`) |
 | `make path-record` | `runs/paths.rst`, the worst paths of the last whole sign-off run by class |
@@ -245,7 +318,8 @@ of them runs each step are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow's settings and hooks, and the seven-layer platform script |
 | `scripts/` | the project's own checks (floorplan, clock tree, scan shift) and CI |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.1 and 1.2, the locked limits and the pending list |
+| `eco/` | release 1.2's patches of the RTL and testbench, the read side's module, the patch's generator and the generated patch |
 | `tests/` | unit benches, scan and reset checks |
 | `doc/` | specification, interface, bucket engine, design review, integration notes |
 | `runs/` | run records, the runs table, pictures and sign-off excerpts |
