@@ -47,7 +47,7 @@ come from release 1.1's layout describe release 1.2 as well, except where this
 section gives a new one. ``make eco-views`` writes the views to
 ``build/eco_1_2/views``.
 
-On the workload's traffic window at TT, run SO9 gives release 1.2's layout
+On the workload's traffic window at TT, runs SO9 and SO10 give release 1.2's layout
 174.95 mW (174.90 mW for release 1.1's) and the same drop at the landing
 sites, 13.4 mV (1.921%) on ``VDD`` and 10.3 mV (1.477%) on ``VSS``. Hold at FF
 is +5.7 ps (+8.7 ps in release 1.1), and the chip's 5 ps of hold margin at the

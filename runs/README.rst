@@ -16,7 +16,8 @@ for the feeds a chip can build, and the estimate's calibration),
 ``macro_clock_gates.rst`` (the macros' clock gates and their tree),
 ``ir_gated.rst`` (the first gated layout's power and drop),
 ``signoff_so7.rst`` (the whole sign-off run of release 1.1's layout),
-``eco_1_2.rst`` (release 1.2's ECO), ``signoff_so9.rst`` (its first record run) and
+``eco_1_2.rst`` (release 1.2's ECO), ``signoff_so9.rst`` (its first record run),
+``signoff_so10.rst`` (its record run that passed) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -71,6 +72,7 @@ E4     E3, counters' synthesis at 450 ps          ECO             -513.6    -22,
 E5     E4, source constraints                     ECO             +19.1     0          +5.8      n/a       0      n/a       n/a
 E6     E5, untouched base nets held               ECO             +19.1     0          +5.8      n/a       0      108,438   n/a
 SO9    clean checkout of 60f1af8, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
+SO10   clean checkout of 55c6e51, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -155,6 +157,10 @@ checkout of 60f1af8: it rebuilt E6's layout byte for byte and passed every
 check but the planted faults, one of whose builds the patched copy's make
 rule refused (``signoff_so9.rst``). Its WNS and hold are sign-off's, and its
 area is sign-off's cell area (18,390 um\ :sup:`2`) plus the macros.
+SO10 is the same ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of 55c6e51, which holds the fix: it rebuilt the same base and ECO DEFs byte for
+byte and gave SIGNOFF PASS with every check passed and the same figures; its
+rows are the ``rp_tile-1.2`` rows of ``signoff.csv`` (``signoff_so10.rst``).
 
 Mutants
 -------

@@ -14,7 +14,8 @@ through microbumps landed on the tile's M7.
 
 ![Routed layout, run SO7](runs/layout_routed.png)
 
-Release 1.2's ECO cells, highlighted on the routed tile (run SO9's build):
+Release 1.2's ECO cells, highlighted on the routed tile (run SO9's build, whose
+ECO DEF run SO10 rebuilt byte for byte):
 ![ECO cells of release 1.2](runs/eco_1_2_tile.png)
 
 ## Release 1.2
@@ -45,17 +46,20 @@ ECO; `doc/design_review.rst`, DR-26 to DR-32):
   0 as goals, names the sixth snapshot copy in its crossing, and proves the
   ECO's netlist against the fresh synthesis and the patched RTL.
 
-Release 1.2 is not yet released. Run SO9, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `60f1af8`, rebuilt the base
-(SO7's DEF byte for byte) and the ECO, passed the own checks, and passed 29
-sign-off checks, among them frozen (no base cell moved or removed), equiv, rtl,
-crossings, slack, power, ir (1.921% on `VDD`, goal met), drc, lvs and goals.
-It failed `faults`: one planted fault's build stopped in `make eco-sources`,
-which took a file that the fault's patch left beside the sources for a failed
-patch (`runs/signoff_so9.rst`). The rule is fixed (`1d92d21`) and the fault
-check alone then caught 8 of 8. SO9's rows of `runs/signoff.csv` were not
-committed. Release 1.2 needs a whole record run and then a release run, each
-from a clean checkout; until then release 1.1 is the release.
+Run SO9, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+`60f1af8`, passed every check but `faults`: one planted fault's build stopped
+in `make eco-sources`, which took a file that the fault's patch left beside
+the sources for a failed patch (`runs/signoff_so9.rst`). The rule was fixed
+(`1d92d21`). Run SO10, the same `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of `55c6e51` with the locked limits beside it, rebuilt the base
+(SO7's DEF byte for byte) and the ECO (SO9's DEF byte for byte), passed the own
+checks and gave SIGNOFF PASS: 30 checks passed, among them frozen (no base
+cell moved or removed), equiv, rtl, crossings, slack, power, ir (1.921% on
+`VDD`, goal met), faults (8 of 8), drc, lvs and goals
+(`runs/signoff_so10.rst`). Its figures are the `rp_tile-1.2` rows of
+`runs/signoff.csv`, and the commit that adds them is release 1.2's record
+commit. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, is open; until it passes release 1.1 is the release.
 
 
 Release 1.1 judges the tile's IR drop at the chip's microbump landing sites
@@ -128,15 +132,15 @@ configuration.
 
 ## Targets and results
 
-The results are those of release 1.2's layout in run SO9, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `60f1af8`, which
-passed every check but the planted faults (see Release 1.2). Release 1.1's
+The results are those of release 1.2's layout in run SO10, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `55c6e51`, which gave
+SIGNOFF PASS (see Release 1.2); run SO9 gave the same figures. Release 1.1's
 are in `runs/signoff_so7.rst` and `runs/signoff_so8.rst`, release 1.0's in
 `runs/signoff_so4.rst` and `runs/signoff_so5.rst`. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's assumed
 macro power, so they are estimates.
 
-| Target | Limit | Result (run SO9) |
+| Target | Limit | Result (run SO10) |
 | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +24.4 ps at SS, +102.2 at TT, +144.6 at FF (sign-off, extracted) |
 | Hold, also at the fast corner | 8 ps uncertainty | hold slack +5.7 ps at FF in both modes, +13.4 at TT, +21.3 at SS |
@@ -175,7 +179,8 @@ Closed, each on the runs named above:
   them, with the cases of DR-28 and DR-31, 100% line and branch coverage and
   mutants at 28 of 30 and 19 of 20. The ECO on the rebuilt base, with no base
   cell moved or removed, in CI and in `make signoff`, its layout judged by
-  run SO9 and the own checks (`runs/eco_1_2.rst`), and the views written from
+  runs SO9 and SO10 and the own checks (`runs/eco_1_2.rst`,
+  `runs/signoff_so10.rst`), and the views written from
   its database and read back (the LEF equal to release 1.1's).
 
 * Release 1.1's three changes and their records: the traffic window
@@ -222,9 +227,8 @@ Closed, each on the runs named above:
 
 Open, and known weaknesses:
 
-* Release 1.2's whole record run and its release run: SO9 failed the
-  planted-fault check on a make rule that is fixed since, and no whole run has
-  passed on the fix (see Release 1.2).
+* Release 1.2's release run with the release bars from a clean checkout of
+  its record commit; the record run SO10 passed (see Release 1.2).
 * The ECO left hold at +5.7 ps at FF, 3 ps less than release 1.1's, above the
   flow's 5 ps margin.
 * Release 1.1's documents gave `clk` 343.2 ps and 50.5 ps at SS, while the
