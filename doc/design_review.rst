@@ -413,7 +413,10 @@ partial, the row says so.
      - Run SO6 (``runs/signoff_so6.rst``). The goal was missed, so no release
        run followed. Release 1.1 was recorded by run SO7 and passed with
        ``--release`` from a clean checkout of a31aec6 in run SO8
-       (``runs/signoff_so7.rst``, ``runs/signoff_so8.rst``).
+       (``runs/signoff_so7.rst``, ``runs/signoff_so8.rst``). Release 1.2
+       was recorded by run SO10 and passed with ``--release`` from a clean
+       checkout of 4f8e08a in run SO11 (``runs/signoff_so10.rst``,
+       ``runs/signoff_so11.rst``).
    * - DR-20
      - The clock-gate wrapper's x2 gate on one 25 fF macro pin gives about
        96 ps of slew at TT (148 ps at SS) against 60 ps, and adds about 81 ps

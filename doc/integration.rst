@@ -45,7 +45,10 @@ readback of ``make eco-views``). The port budgets, the clock pins, the
 landing sites and the supply pins are release 1.1's. The figures below that
 come from release 1.1's layout describe release 1.2 as well, except where this
 section gives a new one. ``make eco-views`` writes the views to
-``build/eco_1_2/views``.
+``build/eco_1_2/views``. Release 1.2 is commit 4f8e08a: run SO10 recorded it
+from a clean checkout of 55c6e51, and run SO11 passed it with the release bars
+from a clean checkout of 4f8e08a (runs/signoff_so10.rst,
+runs/signoff_so11.rst).
 
 On the workload's traffic window at TT, runs SO9 and SO10 give release 1.2's layout
 174.95 mW (174.90 mW for release 1.1's) and the same drop at the landing

@@ -1414,3 +1414,47 @@ break were not judged. Both modes' constraints limit fanout to 30, and the
 electrical check found no pin over it at any corner (30 loads at worst). The
 survivors of the mutant check, one in the flush reader and two on the macro
 clock gates, are explained in runs/README.rst and were not proved harmless.
+
+The whole sign-off run SO10 judged release 1.2's layout, the ECO on release
+1.1's routed database, from a clean checkout of commit 55c6e51, and gave these
+results (``runs/signoff_so10.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result in run SO10
+   * - Testbench, 12 runs on the patched RTL
+     - all pass
+   * - The same runs on the synthesized and the ECO's routed netlist
+     - all pass, each from four initial states
+   * - Line and branch coverage
+     - 100% (733 lines, 273 branches)
+   * - Mutants caught
+     - 28 of 30, control mutants 19 of 20
+   * - Planted design-review faults caught by their runs
+     - 8 of 8
+   * - Equivalence of the patched RTL, its synthesis and the ECO's netlist
+     - proved with ``scan_en`` at 0
+   * - Frozen against release 1.1's routed DEF
+     - ports, pins, pin order, outline and placement unchanged; 422 cells
+       added, none removed, moved or resized
+   * - Setup slack, functional mode, SS, TT and FF
+     - +24.4, +102.2 and +144.6 ps
+   * - Hold slack, both modes, SS, TT and FF
+     - +21.3, +13.4 and +5.7 ps
+   * - Setup slack, scan shift mode, SS
+     - +215.5 ps
+   * - Static IR drop at the landing sites, traffic window
+     - 1.92% on ``VDD``, 1.48% on ``VSS`` (goal 2%)
+   * - DRC
+     - 0 violations in 141 of the die's 704 windows
+   * - Project's own checks (clock report, scan shift, four-state reset
+       check, floorplan and scan targets, equivalence, views)
+     - all pass, run in the same checkout before sign-off
+
+The notes on SO7's table hold for SO10 as well: the macros' typical-only
+views, the DRC deck on the drawn windows alone (235,684 markers in the 14
+stock rules not judged), and the same three mutant survivors, not proved
+harmless.

@@ -17,7 +17,8 @@ for the feeds a chip can build, and the estimate's calibration),
 ``ir_gated.rst`` (the first gated layout's power and drop),
 ``signoff_so7.rst`` (the whole sign-off run of release 1.1's layout),
 ``eco_1_2.rst`` (release 1.2's ECO), ``signoff_so9.rst`` (its first record run),
-``signoff_so10.rst`` (its record run that passed) and
+``signoff_so10.rst`` (its record run that passed), ``signoff_so11.rst``
+(its release run) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -73,6 +74,7 @@ E5     E4, source constraints                     ECO             +19.1     0   
 E6     E5, untouched base nets held               ECO             +19.1     0          +5.8      n/a       0      108,438   n/a
 SO9    clean checkout of 60f1af8, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 SO10   clean checkout of 55c6e51, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
+SO11   4f8e08a, make signoff with release bars    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers
@@ -161,6 +163,10 @@ SO10 is the same ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of 55c6e51, which holds the fix: it rebuilt the same base and ECO DEFs byte for
 byte and gave SIGNOFF PASS with every check passed and the same figures; its
 rows are the ``rp_tile-1.2`` rows of ``signoff.csv`` (``signoff_so10.rst``).
+SO11 is ``make signoff`` with the sign-off command's release bars from a clean
+checkout of 4f8e08a, which adds SO10's rows. It built the same DEFs, passed
+every check with its figures equal to SO10's (``signoff_so11.rst``), and
+4f8e08a is release 1.2.
 
 Mutants
 -------

@@ -249,6 +249,10 @@ patched RTL and of the ECO's netlist against that synthesis, and the views
 written from the ECO's database with their readback. Sign-off passed 29
 checks and failed ``faults``, whose build of one planted fault stopped on a
 file that the fault left beside the sources (``signoff_so9.rst``). The fix was
-run as ``--only faults`` (8 of 8 caught) and not yet in a whole run.
+run as ``--only faults`` (8 of 8 caught), and then in the whole runs SO10
+(``--record`` from a clean checkout of 55c6e51) and SO11 (``--release`` from a
+clean checkout of 4f8e08a), which built the same ECO DEF byte for byte, passed
+every check with the same figures, and caught 8 of 8 (``signoff_so10.rst``,
+``signoff_so11.rst``).
 Release 1.1's configuration was not run again on the base: the base's DEF is
 SO7's byte for byte, which SO7 and SO8 signed off.

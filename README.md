@@ -57,9 +57,18 @@ checks and gave SIGNOFF PASS: 30 checks passed, among them frozen (no base
 cell moved or removed), equiv, rtl, crossings, slack, power, ir (1.921% on
 `VDD`, goal met), faults (8 of 8), drc, lvs and goals
 (`runs/signoff_so10.rst`). Its figures are the `rp_tile-1.2` rows of
-`runs/signoff.csv`, and the commit that adds them is release 1.2's record
-commit. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, is open; until it passes release 1.1 is the release.
+`runs/signoff.csv`.
+
+Release 1.2 is commit `4f8e08a`, which adds those figures. Run SO11, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4f8e08a` with the
+locked limits beside it, passed the project's own checks (including `make
+eco-views` with the readback of every view) and gave SIGNOFF PASS under the
+sign-off command's release bars: 31 checks passed, nothing open, and record
+found all 17 recorded figures equal to SO10's (`runs/signoff_so11.rst`). Its
+routed DEFs are SO7's (base) and SO10's (ECO) byte for byte. Release 1.2
+replaces release 1.1 as the release. Release 1.1 stays buildable at
+`a31aec6`, and on later commits `make signoff-base` runs its sign-off on the
+base, which is SO7's DEF byte for byte.
 
 
 Release 1.1 judges the tile's IR drop at the chip's microbump landing sites
@@ -182,6 +191,9 @@ Closed, each on the runs named above:
   runs SO9 and SO10 and the own checks (`runs/eco_1_2.rst`,
   `runs/signoff_so10.rst`), and the views written from
   its database and read back (the LEF equal to release 1.1's).
+* Release 1.2 (`4f8e08a`): record run SO10 and its figures in
+  `runs/signoff.csv`, and release run SO11 with the release bars from a clean
+  checkout (`runs/signoff_so10.rst`, `runs/signoff_so11.rst`).
 
 * Release 1.1's three changes and their records: the traffic window
   (`runs/ir_window.rst`, with the drop's breakdown by segment from sign-off's
@@ -227,8 +239,6 @@ Closed, each on the runs named above:
 
 Open, and known weaknesses:
 
-* Release 1.2's release run with the release bars from a clean checkout of
-  its record commit; the record run SO10 passed (see Release 1.2).
 * The ECO left hold at +5.7 ps at FF, 3 ps less than release 1.1's, above the
   flow's 5 ps margin.
 * Release 1.1's documents gave `clk` 343.2 ps and 50.5 ps at SS, while the
