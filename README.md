@@ -70,6 +70,7 @@ replaces release 1.1 as the release. Release 1.1 stays buildable at
 `a31aec6`, and on later commits `make signoff-base` runs its sign-off on the
 base, which is SO7's DEF byte for byte.
 
+## Release 1.1
 
 Release 1.1 judges the tile's IR drop at the chip's microbump landing sites
 against its 2% share of the 3% a rail (14 mV), which run SO6 missed at
