@@ -915,7 +915,12 @@ The tree is therefore built as follows:
   repaired. Hold buffers on the macro inputs come from that repair.
 
 The figures of run SO7's layout, from the project's clock report on extracted
-wires, are in this table.
+wires, are in this table. The report read the SPEF that the flow's final
+report stage writes; with its own extraction of the same DEF, as ``make
+layout-clock-report`` runs it in the own checks, ``clk`` gives 347.1 ps of
+insertion and 53.8 ps of skew at SS, within the same limits (the ECO's record,
+*Release 1.2: the batch stall counter ECO*). Release 1.2's figures are in
+that record.
 
 .. list-table::
    :header-rows: 1

@@ -235,7 +235,23 @@ latest macro pin at SS came 3.9 ps later (331.2 ps), within both limits.
 Release 1.1's documents gave ``clk`` 343.2 ps and 50.5 ps at SS. The clock
 report on SO7's DEF in SO8's own checks, and sign-off's ``clock_skew_ns`` in
 SO8, both give 347.1 ps and 53.8 ps, so the table uses those for release 1.1.
-Where the earlier figures came from was not traced.
+The earlier figures come from the same clock report read with the SPEF that
+the flow's final report stage writes (``build/layout/rp_tile_final.spef``)
+instead of its own extraction of the DEF. Run on run SO10's base DEF, which is
+SO7's byte for byte, as::
+
+  CLOCK_DEF=build/layout/rp_tile_final.def CLOCK_PLATFORM=build/platform/asap7_m7 \
+  CLOCK_SDC=constraints/rp_tile_func.sdc CLOCK_CORNERS=SS \
+  CLOCK_SPEF=build/layout/rp_tile_final.spef openroad -exit -no_init scripts/clock_report.tcl
+
+it printed ``clk`` flops 292.7 to 343.2 ps, macros 294.8 to 327.5 ps,
+insertion 343.2 ps and skew 50.5 ps, and ``ring_clk`` 160.0 ps and 5.7 ps:
+each figure of release 1.1's table in the specification (Clocks and clock
+gating). The 3.9 ps of insertion and 3.3 ps of skew between the two are the
+difference between the two extractions of the same wires. ``make
+layout-clock-report``, which the own checks run, extracts the DEF itself, and
+its figures are the ones that this record and the README compare. Only the SS
+corner was run this way.
 
 What was checked and what was not
 =================================

@@ -242,9 +242,12 @@ Open, and known weaknesses:
 
 * The ECO left hold at +5.7 ps at FF, 3 ps less than release 1.1's, above the
   flow's 5 ps margin.
-* Release 1.1's documents gave `clk` 343.2 ps and 50.5 ps at SS, while the
-  clock report and sign-off give 347.1 ps and 53.8 ps on SO7's DEF (SO8); the
-  source of the earlier figures was not traced (`runs/eco_1_2.rst`).
+* Release 1.1's documents give `clk` 343.2 ps and 50.5 ps at SS, where the
+  own checks' clock report gives 347.1 ps and 53.8 ps on the same DEF: the
+  earlier figures are the clock report read with the flow's final SPEF
+  instead of its own extraction, which run again at SS gave each of them
+  (`runs/eco_1_2.rst`). The documents of release 1.1 keep their figures;
+  the two extractions differ by 3.9 ps in insertion, within the 380 ps limit.
 
 * The wide M5 pairs in the lanes take 62% of the rows' free M5 tracks, and
   the router moved most of their M5 wire to M3 and M7 (`runs/grid_lanes.rst`).
