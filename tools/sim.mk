@@ -11,8 +11,9 @@ SIM_WORK    ?= $(SIM_ROOT)/build/sim
 SIM_THREADS ?= 2
 SIM_POPPY   ?= poppy
 
-# Design and bench as design.json gives them
-sim_json = $(shell cd $(SIM_ROOT) && python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+# Design and bench as design.json gives them, or the file that SIM_DESIGN names
+SIM_DESIGN  ?= design.json
+sim_json = $(shell cd $(SIM_ROOT) && python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print($(1))")
 SIM_RTL     ?= $(call sim_json,' '.join(d['files']))
 SIM_BENCH   ?= $(call sim_json,' '.join(d['bench']['files']))
 SIM_TOP     ?= $(call sim_json,d['bench']['top'])
@@ -28,7 +29,7 @@ SIM_RUN = $(SIM_POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 # the first clock is added last, as the sign-off bench does.
 sim-bench-4state:
 	@mkdir -p $(SIM_WORK)/bench
-	@cd $(SIM_ROOT) && python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	@cd $(SIM_ROOT) && python3 -c "import json; print('\n'.join(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))" \
 	  > $(SIM_WORK)/bench/runs.txt
 	@cd $(SIM_ROOT) && failed=0; passed=0; \
 	while read -r run; do \
