@@ -48,20 +48,24 @@ step clock-tree   make layout-clock-report
 step scan-shift   make sim-scan-shift
 step views        make views
 
-# Release 1.2: the patched copy, and the ECO on the base's routed database
-step eco-model         make eco-model
-step eco-function      make eco-function
-step eco-macro-clocks  make eco-macro-clocks
-step eco-bench-4state  make eco-bench-4state
-step eco-reset-x       make eco-reset-x
-step eco-equivalence   make eco-equivalence
+# Release 1.2's ECO on the base's routed database, which is release 1.3's base
 step eco-layout        make eco-layout
-step eco-floorplan     make eco-layout-check
-step eco-routing       make eco-routed-check
-step eco-layout-equivalence make eco-equivalence-layout
-step eco-clock-tree    make eco-clock-report
-step eco-scan-shift    make eco-scan-shift
-step eco-views         make eco-views
+step eco13-base        make eco13-base
+
+# Release 1.3: the patched copy, and the ECO on release 1.2's routed database
+step eco13-model       make eco13-model
+step eco13-function    make eco13-function
+step eco13-macro-clocks make eco13-macro-clocks
+step eco13-bench-4state make eco13-bench-4state
+step eco13-reset-x     make eco13-reset-x
+step eco13-equivalence make eco13-equivalence
+step eco13-layout      make eco13-layout
+step eco13-floorplan   make eco13-layout-check
+step eco13-routing     make eco13-routed-check
+step eco13-layout-equivalence make eco13-equivalence-layout
+step eco13-clock-tree  make eco13-clock-report
+step eco13-scan-shift  make eco13-scan-shift
+step eco13-views       make eco13-views
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
