@@ -576,9 +576,9 @@ Bring upstream back to a batch boundary, then clear ``core_reset`` as at
 power-up. The next batch starts as soon as the bit is clear and ``enable`` is
 set.
 
-After a ring reset ``enable`` is 0. A splitter write answered OK just before
-the reset may have been lost, so wait for ``armed``, write the splitters again
-and set ``enable``.
+After a ring reset ``enable`` is 0. A splitter write of levels 0 to 4
+answered OK just before the reset may have been lost, so wait for ``armed``,
+write the splitters again and set ``enable``.
 
 To read the counters, write to SNAPSHOT, read SNAPSHOT until bit 0 is 0, and
 then read the counter registers.

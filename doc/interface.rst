@@ -154,6 +154,16 @@ There are two modes. In functional mode ``clk`` runs at 689.6 ps,
 ``ring_clk`` at 10 ns, and ``scan_en`` is 0. In scan shift both clocks run at
 10 ns and ``scan_en`` is 1. Nothing in this document applies to scan shift.
 
+Timing between the domains
+--------------------------
+
+Without a reset, ``s_axis_tready`` follows a CONTROL write of ``enable``, or a
+``core_reset`` clear, within six ``clk`` cycles after the ring edge that
+presents the write's response. A STATUS read shows the core as it was one to
+two ring cycles before the edge that samples the read. Each of the three
+handshakes with the core (see `Handshakes across a reset`_) closes within
+eight ring cycles after the edge that samples its request.
+
 Entering and leaving reset
 --------------------------
 
@@ -248,9 +258,11 @@ the input stays closed until software has brought upstream back to a batch
 boundary and then clears the flag. The flag also tells software that a batch
 was lost and that a reset marker went out.
 
-A clear request that is still pending when a core reset ends is answered
-without clearing, so that a clear cannot erase the record of a later reset.
-Software reads STATUS again after a clear and repeats it if bit 0 is still 1.
+A clear that the ring takes before a core reset ends never clears the flag
+that the reset sets, so that a clear cannot erase the record of a later reset.
+One taken in the ring cycle after the reset ends may be answered without
+clearing as well. Software reads STATUS again after a clear and repeats it if
+bit 0 is still 1.
 
 
 Input stream
@@ -385,8 +397,8 @@ Partial fills and the end beat
 After the ``tlast`` beat of a batch, every bucket that holds 1 to 15 rows
 leaves as a partial fill. A partial fill of n rows takes n/4 beats, rounded up,
 laid out as a full fill. The last beat carries the remaining rows from position
-0, with ``tkeep`` set for the present rows only and ``tlast`` set. Data in
-absent positions is not defined.
+0, with ``tkeep`` set for the present rows only and ``tlast`` set. Absent
+positions carry zeros.
 
 The last beat of the batch has ``tuser[8]`` set. It is the last beat of the
 last partial fill. When the batch leaves no partial fill, it is an empty beat:
@@ -463,7 +475,8 @@ at edge t is presented on ``ring_out`` after edge t+1, and the next node
 samples it at edge t+2. The node treats each flit as follows:
 
 * a request with hop count 0 is taken, and leaves in the same slot as its
-  response (response bit 1, status set, hop count 0),
+  response (response bit 1, status set, hop count 0, the write bit and address
+  of the request, reserved bits 0),
 * a request with a hop count above 0 leaves with the hop count less one,
 * a response passes unchanged, and
 * a cycle without a flit passes as a cycle without a flit.
@@ -885,10 +898,10 @@ outcomes when one domain is reset during the handshake are these:
      - ``rst_n`` during the handshake
      - ``ring_rst_n`` during the handshake
    * - Splitter write, levels 0 to 4
-     - Done, possibly twice with the same value
+     - Done once
      - Done in full or not at all. Software writes the splitters again.
    * - Snapshot
-     - Done after the reset, on the counters as they are after it
+     - Done once, with the counts from before the reset or from after it
      - Done or not. Software takes a new snapshot.
    * - ``core_reset`` clear
      - Answered without clearing, so the flag stays set
@@ -994,8 +1007,9 @@ Back-pressure
 -------------
 
 While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat holds. Rows
-keep arriving until they must wait for places that are not yet read, and then
-the input stalls. No row is lost. STALL_CYCLES and BATCH_STALL_CYCLES both
+keep arriving until they must wait for places that are not yet read, or until
+about 28 complete fills wait to leave (32 with two lanes), and then the input
+stalls. No row is lost. STALL_CYCLES and BATCH_STALL_CYCLES both
 count the cycles of stall while the batch is open.
 
 End of batch
@@ -1073,7 +1087,8 @@ value``.
 The bank write cannot be seen at the ports. The latency run sends four beats
 whose 16 keys all fall in one bucket, so that they fill it without any bank
 collision, and measures the cycles from the transfer of the fourth beat to the
-edge after which ``m_axis_tvalid`` is high with the fill's beat 0. It prints
+edge after which ``m_axis_tvalid`` is high with the fill's beat 0. The fourth
+beat is sent once the first three have left the input stage. The run prints
 that count minus the reader's fixed delay D, the number of edges from the edge
 that writes a fill's last row into its bank to the edge after which its first
 beat is presented, with an idle reader and output. D is given in the *Bucket

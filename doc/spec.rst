@@ -235,7 +235,7 @@ Register ring and configuration
 register on ``ring_clk`` with the request decode between them. ``rp_config``
 holds the CONTROL and STATUS registers, the armed rule, the staging register
 for flop splitter writes and the ring halves of three four-phase handshakes.
-``rp_counters`` counts in the core domain and copies its five counters into
+``rp_counters`` counts in the core domain and copies its six counters into
 held registers when a snapshot is requested.
 
 
@@ -273,8 +273,10 @@ work is registered at its end.
        cycle
 
 A row is written 15 cycles after its beat transfers when no other request
-stands in its way. The limit is 16, because the upstream credit window is sized
-to it, so one cycle is spare. The testbench measures this figure at the ports
+stands in its way. With fewer lanes, each further group of ``LANES`` rows of a
+beat is written one cycle later (16 cycles for a full beat at ``LANES`` = 2).
+The limit is 16, because the upstream credit window is sized to it, so at four
+lanes one cycle is spare. The testbench measures this figure at the ports
 as the interface document describes.
 
 
@@ -360,7 +362,10 @@ Every register bank of eight or more bits that has a load enable sits behind
 an ``rp_clock_gate``. That includes the splitter flops, which are written only
 between batches, the pipeline registers of the lanes, the queue entries and
 the window. The gate's enable is the load condition ORed with the domain's
-reset, so that a synchronous reset reaches gated registers. Its test enable is
+reset, so that a synchronous reset reaches gated registers. The registers that
+hold the data of a crossing (the splitter staging register, the core's copy of
+it and the counter snapshot) have no reset, and their gates leave it out so
+that a reset cannot change them while the other side reads. The test enable is
 ``scan_en``, which makes every gate transparent during scan shift.
 
 Each of the 40 macro clock pins has a gate of its own, an
@@ -426,9 +431,9 @@ the other side use it. The crossings are these:
 
 The register files are written on ``ring_clk`` and read on ``clk``. Their
 words change only while no batch is open, so a read never overlaps a write of
-the same word with a result that matters. Every crossing is constrained with a
-maximum delay, measured without clock latency, of one period of the receiving
-clock, and has no hold check.
+the same word with a result that matters. Every crossing, in both directions,
+is constrained with a maximum delay of 689.6 ps (one ``clk`` period), measured
+without clock latency, and has no hold check.
 
 
 Resets
@@ -447,14 +452,37 @@ The ring reset clears the ring's registers, and with them ``enable``, so no new
 batch starts, while an open batch runs to its end. The exact timing and
 outcome of each reset at the ports are given in the interface document.
 
-All three handshakes are four-phase, with request and acknowledge both reset
-to 0. So a reset on either side cannot create a request, and a request
-still high after a core reset is simply acted on again. That is harmless for a
-splitter write or a snapshot. A clear request that is still high when the
-core's reset ends is acknowledged without clearing, so it cannot erase the
-record of the reset that just happened. After every core reset the output
-stage sends the reset marker, which lets the downstream block close a bucket
-that the reset cut short.
+After every core reset the output stage sends the reset marker, which lets
+the downstream block close a bucket that the reset cut short.
+
+All three handshakes are four-phase. Their requests are ring flops, which
+only the ring reset clears and no reset sets. The core half of each
+handshake, its request synchronizer and its acknowledge (``split_ack``,
+``snapshot_ack`` and ``clear_ack``), takes no core reset. These flops follow
+the ring's requests through a core reset, so an acknowledge never falls while
+its request is high and no handshake closes twice. The ring reset clears the
+requests, and the core half follows within three ``clk`` cycles. At power-up
+these flops are unknown until then.
+
+A flop splitter write that the core takes during a core reset gives no write
+pulse, because the pulse register (``split_valid_q``) is reset, and the write
+is taken again after the reset. The acknowledge rises only after the pulse. A
+snapshot taken during a core reset copies the counters as they are at that
+edge, which gives the counts from before the reset or from after it.
+
+A clear that the ring took before a core reset ended must not erase the
+``core_reset`` flag that the reset sets. The core reset therefore also sets a
+stale flag (``clear_stale``), and a 5-bit count (``settle_count``) runs from
+edge B, the last edge of the reset as the interface document names it.
+``sync_settled`` rises 22 ``clk`` cycles after edge B (15.2 ns), and the stale
+flag falls at the first edge after that at which the clear request's
+synchronizer reads 0. A clear request seen while the stale flag is set is
+acknowledged without clearing. The 22 cycles cover any clear that the ring
+took before edge B. The ring raises the request one ring cycle (10 ns, 14.5
+``clk`` cycles) after the edge that takes the write, and the synchronizer adds
+two cycles, so such a request is seen by cycle 17 after edge B at the latest,
+five cycles before ``sync_settled`` rises. A clear taken at the first ring edge
+after edge B may fall inside the 22 cycles, and one taken later never does.
 
 
 Configuration

@@ -329,8 +329,8 @@ above. The other two act only where a clock gate meets a macro pin.
 
 The locked testbench holds ``scan_en`` at 0 and watches the ports alone, so it
 cannot see either one. The unit testbench of the macro clocks
-(``tests/unit/macro_clock_run.sh``, outside CI and sign-off like the other unit
-testbenches) catches both. It runs a bank and four lanes with random accesses,
+(``tests/unit/macro_clock_run.sh``, run in CI and outside sign-off) catches
+both. It runs a bank and four lanes with random accesses,
 stalls and ring writes, counts the rising edges on every macro clock pin in
 each cycle of its clock against the enable that the *rp_tile specification*
 gives under *Clocks and clock gating*, and checks the bank's read data, the
