@@ -315,7 +315,8 @@ eco13-rerouted: eco13-layout
 eco13-picture: eco13-rerouted
 	QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(CURDIR)/build/platform/asap7_m7 \
 	  LAYOUT_DEF=$(CURDIR)/$(ECO13_WORK)/rp_tile_final.def LAYOUT_PICTURES=$(CURDIR)/$(ECO13_WORK)/pictures/eco \
-	  ECO_CELLS=$(CURDIR)/$(ECO13_WORK)/cells_added.txt openroad -exit -no_init -threads 4 flow/eco_picture.tcl
+	  ECO_CELLS=$(CURDIR)/$(ECO13_WORK)/cells_added.txt ECO_AREA_CELLS='eco_1_3_* u_config.*' \
+	  openroad -exit -no_init -threads 4 flow/eco_picture.tcl
 
 eco13-own-checks: eco13-routed-check eco13-layout-check eco13-clock-report eco13-scan-shift eco13-bench-4state \
   eco13-reset-x eco13-macro-clocks eco13-equivalence eco13-equivalence-layout eco13-views eco13-rerouted

@@ -1,6 +1,7 @@
-# Pictures of release 1.2's ECO: the routed tile with the ECO's cells
-# highlighted, and a close view of the area that holds them. ECO_CELLS names a
-# file with one new cell a line.
+# Pictures of an ECO: the routed tile with the ECO's cells highlighted, and a
+# close view of the area that holds them. ECO_CELLS names a file with one new
+# cell a line, and ECO_AREA_CELLS the name patterns of the patch's cells (release
+# 1.2's by default), which set the close view.
 
 set platform $::env(LAYOUT_PLATFORM)
 set stem $::env(LAYOUT_PICTURES)
@@ -36,8 +37,16 @@ set x0 1e12
 set y0 1e12
 set x1 -1e12
 set y1 -1e12
+set patterns {eco_1_2_* *batch_stall*}
+if {[info exists ::env(ECO_AREA_CELLS)]} {
+  set patterns $::env(ECO_AREA_CELLS)
+}
 foreach inst $cells {
-  if {![string match eco_1_2_* [$inst getName]] && ![string match *batch_stall* [$inst getName]]} continue
+  set match 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} { set match 1 }
+  }
+  if {!$match} continue
   set box [$inst getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
