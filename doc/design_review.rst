@@ -19,6 +19,11 @@ views and the sign-off command's rules, which found DR-20 to DR-25. The
 release 1.2 job, which adds the batch stall counter as an ECO on release 1.1's
 routed database, was read in the same way against the statement of work, the
 released design and the sign-off command's rules, which found DR-26 to DR-32.
+The release 1.3 change, which keeps the core half of the ring's handshakes
+through a core reset, was read against the statement of work, the plan, the
+interface and specification and the changed RTL, working resets of each domain
+through every point of each handshake in a harness of its own, which found
+DR-38 and DR-39, both in the documents.
 
 The last column names what covers each case as built. A name in code font,
 such as ``collisions``, is a run of the tile's testbench (``+test=collisions``).
@@ -163,20 +168,32 @@ partial, the row says so.
        checks only that the open batch runs to its end and that no new batch
        starts.
    * - DR-9
-     - A reset of one domain in the middle of a flop splitter write or a
-       snapshot leaves the other side with a request that nobody sent.
+     - A reset of one domain in the middle of a flop splitter write, a
+       snapshot or a clear of ``core_reset`` leaves the other side with a
+       request that nobody sent, an acknowledge that falls while its request
+       is high (the handshake then closes twice), or a clear that erases the
+       flag of a later reset.
      - serious
-     - Four-phase handshakes with request and acknowledge reset to 0 on both
-       sides, so no reset creates a request. A request still high after a
-       core reset is acted on again.
+     - Four-phase handshakes whose requests only the ring reset clears. The
+       core half (request synchronizers and acknowledges) takes no core
+       reset, so an acknowledge never falls while its request is high. A
+       clear request that the core sees within 22 cycles after edge B of a
+       core reset is stale and is acknowledged without clearing, which covers
+       every clear that the ring took before edge B.
      - ``handshake_resets`` cuts a flop splitter write by a core reset at six
        points and by a ring reset at five, and a snapshot by a core reset at
        five points and by a ring reset at four, and then checks the splitters
-       through the buckets or reads the counters. Planted fault
-       ``snapshot_handshake_keeps_core_state``, caught by
-       ``handshake_resets`` in run SO4. Partial: no sign-off run cuts the third
-       handshake, the clear of ``core_reset``, with a reset, and only the
-       snapshot handshake has a planted fault.
+       through the buckets or reads the counters. In the same run, a clear
+       sweep moves a core reset of four cycles in one-cycle steps from two
+       ring cycles before the clear is sampled to one ring cycle after it,
+       with the flag set and with it clear (88 cases), and a snapshot sweep
+       moves a core reset in half-cycle steps across the whole handshake with
+       a read in every slot (233 cases). Both sweeps fail on release 1.2's RTL
+       (``runs/eco_1_3.rst``). Planted faults
+       ``snapshot_ack_falls_in_core_reset`` and
+       ``clear_window_misses_late_request``, caught by ``handshake_resets`` in
+       run SO12. Partial: no planted fault is on the splitter write's
+       handshake.
    * - DR-10
      - 16 x 128 read bits back to a central window, the output bus and the
        lane rows come to about 3,200 wires across the bank field, where only
@@ -580,13 +597,36 @@ partial, the row says so.
      - The ECO takes only chains 0 to 15, which are on ``clk``.
      - The floorplan and scan check on the ECO's DEF (no chain mixes clocks)
        and the scan shift of every chain.
+   * - DR-38
+     - The interface said that a clear cut by a core reset is answered
+       without clearing, so the flag stays set. A clear whose request reached
+       the core before the reset began has already cleared the flag: with the
+       flag set, the clear sampled at ring edge t and ``rst_n`` falling at t +
+       25 ns, the flag is 0 from t + 11.75 ns until edge A+1, a STATUS read
+       shows 0, and with ``enable`` set the input can open for about 20 cycles
+       before the reset drops the batch.
+     - minor
+     - The interface's row for the clear under ``rst_n`` gives both outcomes
+       (*rp_tile interface*, Handshakes across a reset).
+     - The document. No run aims a core reset at the cycles between a clear's
+       arrival in the core and edge A+1.
+   * - DR-39
+     - The specification said that the core half of the handshakes follows a
+       ring reset within three ``clk`` cycles. With the crossing's wire near
+       its 689.6 ps bound and a metastable first stage, the acknowledge falls
+       up to four cycles after the request.
+     - minor
+     - The specification gives four cycles (*rp_tile specification*,
+       Resets). A ring reset lasts at least 40 ns, so nothing depends on it.
+     - The document.
 
-The cases DR-1 to DR-3, DR-6 to DR-9 and SR-3 each have one planted fault,
-eight in all. The runs that must catch them are ``collisions`` for DR-1,
-``backpressure`` for DR-2, ``stalls`` for DR-3, ``core_reset`` for DR-6 and
-SR-3, ``ring_reset`` for DR-7, ``review_cases`` for DR-8 and
-``handshake_resets`` for DR-9. Run SO4 planted all eight, and each failed its
-run. Sign-off runs a fault against its named run only. The DR-8 fault, an
+The cases DR-1 to DR-3, DR-6 to DR-8 and SR-3 each have one planted fault, and
+DR-9 has two, nine in all. The runs that must catch them are ``collisions``
+for DR-1, ``backpressure`` for DR-2, ``stalls`` for DR-3, ``core_reset`` for
+DR-6 and SR-3, ``ring_reset`` for DR-7, ``review_cases`` for DR-8 and
+``handshake_resets`` for DR-9. Run SO12 planted all nine, and each failed its
+run. DR-9's two faults are patches of ``eco/rtl_1_3.patch``, because the
+change they undo exists only there. Sign-off runs a fault against its named run only. The DR-8 fault, an
 acknowledge that ignores ``batch_open``, passes ``ring_config``, because that
 run's splitter writes inside a batch arrive while the input is still open and
 the ``s_axis_tready`` flop alone holds the acknowledge low.

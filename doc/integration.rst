@@ -299,8 +299,9 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
 active low and asynchronous at the pins. Each enters only the first flop of its
-domain's two-flop synchronizer, and every flop is reset synchronously from that
-synchronizer, so both clocks must run while a reset is asserted. Each reset
+domain's two-flop synchronizer, and the flops that have a reset are reset
+synchronously from that synchronizer, so both clocks must run while a reset is
+asserted. Each reset
 must be held low for at least four cycles of its own clock. The constraints
 bound each pin's wire to one period of its clock (689.6 ps and 10 ns) and
 check no hold on it. The two resets are independent, and a reset of one domain
@@ -308,7 +309,9 @@ alone leaves the other running.
 
 At power-up the ring's registers hold random values until its reset has acted,
 and the core reads some of them through its synchronizers (``enable`` and the
-clear request of ``core_reset``). The four-state reset check showed an unknown
+requests of the three handshakes). The core half of the handshakes takes no
+core reset and follows those requests, so it is known only once the ring's
+reset has cleared them. The four-state reset check showed an unknown
 ``s_axis_tready`` on the netlist when the core left reset first. The power-up
 order is therefore:
 

@@ -904,7 +904,11 @@ outcomes when one domain is reset during the handshake are these:
      - Done once, with the counts from before the reset or from after it
      - Done or not. Software takes a new snapshot.
    * - ``core_reset`` clear
-     - Answered without clearing, so the flag stays set
+     - The flag is set after the reset. A clear whose request reached the
+       core before the reset began has cleared the flag by then, so STATUS
+       bit 0 can read 0 and the input can open until edge A+1. Any other
+       clear that the ring takes before the reset ends is answered without
+       clearing.
      - Done or not, as STATUS bit 0 shows
 
 No reset on either side creates a request of its own.

@@ -441,9 +441,10 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the ports. Each domain has an
 ``rp_reset_sync`` of two flops, whose output is an active-high reset for that
-domain. Every flop resets synchronously, because the ASAP7 scan flops have no
-asynchronous reset. Data registers that need no reset (rows, keys, splitters
-and memory data) have none.
+domain. Every flop with a reset resets synchronously, because the ASAP7 scan
+flops have no asynchronous reset. Data registers that need no reset (rows,
+keys, splitters and memory data) have none, nor has the core half of the
+handshakes below.
 
 A reset of one domain alone leaves the other running. The core reset drops the
 rows and the open batch but keeps the splitters, and sets the sticky
@@ -461,7 +462,7 @@ handshake, its request synchronizer and its acknowledge (``split_ack``,
 ``snapshot_ack`` and ``clear_ack``), takes no core reset. These flops follow
 the ring's requests through a core reset, so an acknowledge never falls while
 its request is high and no handshake closes twice. The ring reset clears the
-requests, and the core half follows within three ``clk`` cycles. At power-up
+requests, and the core half follows within four ``clk`` cycles. At power-up
 these flops are unknown until then.
 
 A flop splitter write that the core takes during a core reset gives no write
@@ -1350,6 +1351,15 @@ the configuration block and the counters. It is made as an ECO on release
 testbench, model and flow stay as they were, and the change is a patch in
 ``eco/`` that the build applies to a copy.
 
+Release 1.3 makes the third change, in the core half of the three handshakes
+between the ring and the core (see `Resets`_). Its reason is two testbench
+sweeps that fail on release 1.2 with legal resets: a clear of ``core_reset``
+that the ring took before a core reset ended cleared the flag of that reset
+(27 of 88 cases), and a snapshot cut by a core reset closed twice (15 of 233
+cases). The change touches ``rp_config`` alone. It is made as an ECO on
+release 1.2's routed database, as a second patch in ``eco/`` that the build
+applies after release 1.2's.
+
 
 Release 1.2 as an ECO
 =====================
@@ -1391,6 +1401,39 @@ base cell moved and gives back the base cells' placement status.
 
 ``runs/eco_1_2.rst`` gives the patch by unit and kind, the picture, the
 frozen figures and the comparison with run SO7.
+
+
+Release 1.3 as an ECO
+=====================
+
+Release 1.3 is release 1.2's routed database with the handshake change made
+by a second scripted ECO, in a layout variant of its own (``eco_1_3``). ``make
+eco13-layout`` builds release 1.2 as above and stops unless its routed DEF is
+that of runs SO9 to SO11 byte for byte.
+
+The patch again comes from synthesis, but from the whole tile's this time,
+because the change is a few gates. A register of the fresh synthesis is
+changed when release 1.2's synthesis lacks it (the five ``settle_count``
+flops) or has it as another kind of register (the six request synchronizer
+stages and the three acknowledges, which lost their reset, and
+``settle_first``, which gained one). ``eco/derive_patch_1_3.py`` copies each
+changed register's logic cone back to registers and ports, and the build
+derives ``eco/patch_1_3.tcl`` again and compares it with the committed file.
+
+The ECO script (``flow/eco_1_3.tcl``) works as release 1.2's does, with three
+differences. The ten changed registers keep their cells and places: their D
+pins move to the new logic and they take the names that the fresh synthesis
+gives them. A base cell whose outputs then reach nothing fed only the old
+reset terms and is removed, and so is the cell before it if that, too, then
+reaches nothing. A register value that the new logic needs is taken from the
+nearest copy of its net, through buffers and inverters of the base, and a
+register that has no inverted copy gets an inverter of its own. The new flops
+hang on the clock leaf of ``settle_first``, and the script stops if a leaf
+would carry more than 30 loads or a chain more than 2,000 flops. The repair
+and the last step are release 1.2's.
+
+``runs/eco_1_3.rst`` gives the defects, the sweeps, the patch, the picture and
+the ECO's figures.
 
 
 Verification
