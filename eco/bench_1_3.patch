@@ -335,17 +335,23 @@
        wait_idle(16, 400);
        open_input();
      end
-@@ -3070,6 +3212,284 @@
+@@ -3068,6 +3210,302 @@
+     wait_batches(target, 4000);
+     wait_idle(16, 400);
      check_counters();
-   endtask
- 
++
++    // Both sweeps follow in the same run, so that the bench keeps to twelve runs
++    test_clear_reset_sweep(1'b0);
++    test_snapshot_reset_sweep(1'b0);
++  endtask
++
 +  // Test: a core_reset clear against a core reset, one clk cycle a step (DR-9)
 +  // rst_n falls from two ring cycles before the edge that samples the clear
 +  // to one ring cycle after it, once with the flag set before the clear and
 +  // once with it clear. A clear sampled before edge B never clears the flag,
 +  // one sampled in the ring cycle after edge B may be answered without
 +  // clearing, and one sampled later clears.
-+  task automatic test_clear_reset_sweep();
++  task automatic test_clear_reset_sweep(bit standalone);
 +    logic [63:0] rdata;
 +    logic [1:0]  status;
 +    bit          answered;
@@ -365,7 +371,14 @@
 +    realtime     lead_max [0:2];
 +    string       flag_word;
 +    string       when;
-+    bring_up(1'b1);
++    if (standalone) begin
++      bring_up(1'b1);
++    end else begin
++      close_input();
++      poll_status(2, 1'b1, 60);
++      write_splitters(SPLIT_SORTED);
++      open_input();
++    end
 +
 +    for (int flag_set = 1; flag_set >= 0; flag_set--) begin
 +      flag_word = "clear";
@@ -484,7 +497,7 @@
 +  // turn in every slot after the write. The busy answer must fall once and
 +  // stay low, and every counter read must show one copy: the counts from
 +  // before the reset or zeros from after it.
-+  task automatic test_snapshot_reset_sweep();
++  task automatic test_snapshot_reset_sweep(bit standalone);
 +    logic [63:0] rdata;
 +    logic [1:0]  status;
 +    logic [15:0] read_addr [$];
@@ -508,7 +521,14 @@
 +    realtime     edge_a_min [0:2];
 +    realtime     edge_a_max [0:2];
 +    string       what;
-+    bring_up(1'b1);
++    if (standalone) begin
++      bring_up(1'b1);
++    end else begin
++      close_input();
++      poll_status(2, 1'b1, 60);
++      write_splitters(SPLIT_SORTED);
++      open_input();
++    end
 +    free_min = FAR;
 +    free_max = 0;
 +    for (int i = 0; i < 3; i++) begin
@@ -615,12 +635,10 @@
 +    note($sformatf("  copy from after the reset: %0d cases, edge A %.1f to %.1f ns after the write",
 +                   copies[COPY_AFTER], edge_a_min[COPY_AFTER], edge_a_max[COPY_AFTER]));
 +    note($sformatf("  copies not told apart: %0d cases", copies[COPY_EITHER]));
-+  endtask
-+
+   endtask
+ 
    // Test: random traffic, resets and new splitters
-   task automatic test_random();
-     int target;
-@@ -3163,6 +3583,10 @@
+@@ -3163,6 +3601,10 @@
      cyc                 = 0;
      core_checks_on      = 1'b0;
      rst_n_next          = 1'b0;
@@ -631,7 +649,7 @@
      core_e1             = 0;
      core_r1             = FAR;
      core_rst_active     = 1'b1;
-@@ -3259,11 +3683,17 @@
+@@ -3259,11 +3701,17 @@
      snap_start_k       = -FAR;
      clear_start_k      = -FAR;
      snap_pending       = 1'b0;
@@ -653,20 +671,21 @@
      end
      widen_closed_stalls();
      stall_mark          = 0;
-@@ -3278,6 +3708,7 @@
+@@ -3278,6 +3726,8 @@
      case (test_name)
        "workload": watchdog_ns = 70000.0;
        "peak":     watchdog_ns = 20000.0;
++      "handshake_resets":     watchdog_ns = 100000.0;
 +      "snapshot_reset_sweep": watchdog_ns = 50000.0;
        default:    watchdog_ns = 40000.0;
      endcase
      note($sformatf("test %s, seed %0d, clk period %.4f ns", test_name, seed, period));
-@@ -3317,6 +3748,8 @@
+@@ -3317,6 +3767,8 @@
        "ring_config": test_ring_config();
        "review_cases":test_review_cases();
        "handshake_resets": test_handshake_resets();
-+      "clear_reset_sweep": test_clear_reset_sweep();
-+      "snapshot_reset_sweep": test_snapshot_reset_sweep();
++      "clear_reset_sweep": test_clear_reset_sweep(1'b1);
++      "snapshot_reset_sweep": test_snapshot_reset_sweep(1'b1);
        "core_reset":  test_core_reset();
        "ring_reset":  test_ring_reset();
        "random":      test_random();

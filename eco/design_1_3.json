@@ -68,9 +68,7 @@
       "+test=review_cases",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=handshake_resets",
-      "+test=clear_reset_sweep",
-      "+test=snapshot_reset_sweep"
+      "+test=handshake_resets"
     ]
   },
   "spec": "doc/spec.rst",

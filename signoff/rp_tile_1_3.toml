@@ -121,12 +121,12 @@ fails = "bench:run/test=review_cases"
 [[fault]]
 patch = "tests/faults/snapshot_ack_falls_in_core_reset.patch"
 build = "make eco13-sources"
-fails = "bench:run/test=snapshot_reset_sweep"
+fails = "bench:run/test=handshake_resets"
 
 [[fault]]
 patch = "tests/faults/clear_window_misses_late_request.patch"
 build = "make eco13-sources"
-fails = "bench:run/test=clear_reset_sweep"
+fails = "bench:run/test=handshake_resets"
 
 [[fault]]
 patch = "tests/faults/core_reset_flag_not_set.patch"
