@@ -192,7 +192,7 @@ partial, the row says so.
        (``runs/eco_1_3.rst``). Planted faults
        ``snapshot_ack_falls_in_core_reset`` and
        ``clear_window_misses_late_request``, caught by ``handshake_resets`` in
-       run SO12. Partial: no planted fault is on the splitter write's
+       run SO13. Partial: no planted fault is on the splitter write's
        handshake.
    * - DR-10
      - 16 x 128 read bits back to a central window, the output bus and the
@@ -624,7 +624,7 @@ The cases DR-1 to DR-3, DR-6 to DR-8 and SR-3 each have one planted fault, and
 DR-9 has two, nine in all. The runs that must catch them are ``collisions``
 for DR-1, ``backpressure`` for DR-2, ``stalls`` for DR-3, ``core_reset`` for
 DR-6 and SR-3, ``ring_reset`` for DR-7, ``review_cases`` for DR-8 and
-``handshake_resets`` for DR-9. Run SO12 planted all nine, and each failed its
+``handshake_resets`` for DR-9. Run SO13 planted all nine, and each failed its
 run. DR-9's two faults are patches of ``eco/rtl_1_3.patch``, because the
 change they undo exists only there. Sign-off runs a fault against its named run only. The DR-8 fault, an
 acknowledge that ignores ``batch_open``, passes ``ring_config``, because that

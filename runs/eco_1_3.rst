@@ -156,7 +156,7 @@ The layout netlist was proved equal to the fresh synthesis, register by
 register, and the fresh synthesis to the RTL. The floorplan and scan check, the
 scan shift of every chain, the four-state reset check of the RTL and the
 netlist, the macro clock unit testbench and the views with their readback
-passed on the ECO's layout. Sign-off's figures are in the record of run SO12.
+passed on the ECO's layout. Sign-off's figures are in the record of run SO13 (``signoff_so13.rst``).
 
 What was not checked
 ====================
