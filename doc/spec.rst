@@ -1534,3 +1534,46 @@ The notes on SO7's table hold for SO10 as well: the macros' typical-only
 views, the DRC deck on the drawn windows alone (235,684 markers in the 14
 stock rules not judged), and the same three mutant survivors, not proved
 harmless.
+
+The whole sign-off run SO13 judged release 1.3's layout, the ECO on release
+1.2's routed database, from a clean checkout of commit 003a5ca, and gave these
+results (``runs/signoff_so13.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result in run SO13
+   * - Testbench, 12 runs on the patched RTL, both sweeps of DR-9 inside
+       ``handshake_resets``
+     - all pass
+   * - The same runs on the synthesized and the ECO's routed netlist
+     - all pass, each from four initial states
+   * - Line and branch coverage
+     - 100% (732 lines, 272 branches)
+   * - Mutants caught
+     - 28 of 30, control mutants 19 of 20
+   * - Planted design-review faults caught by their runs
+     - 9 of 9
+   * - Equivalence of the patched RTL, its synthesis and the ECO's netlist
+     - proved with ``scan_en`` at 0
+   * - Frozen against release 1.2's routed DEF
+     - ports, pins, pin order, outline and placement unchanged; 43 cells
+       added, 20 removed or renamed in place (listed), none moved or resized
+   * - Setup slack, functional mode, SS, TT and FF
+     - +23.4, +101.4 and +144.3 ps
+   * - Hold slack, both modes, SS, TT and FF
+     - +21.3, +13.4 and +5.6 ps
+   * - Setup slack, scan shift mode, SS
+     - +215.5 ps
+   * - Static IR drop at the landing sites, traffic window
+     - 1.92% on ``VDD``, 1.48% on ``VSS`` (goal 2%)
+   * - DRC
+     - 0 violations in 141 of the die's 704 windows
+   * - Project's own checks (clock report, scan shift, four-state reset
+       check, floorplan and scan targets, equivalence, views)
+     - all pass, run in the same checkout before sign-off
+
+The same notes hold for SO13 (235,697 stock markers not judged), and the
+three mutant survivors are SO10's under new numbers.

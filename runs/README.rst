@@ -18,7 +18,9 @@ for the feeds a chip can build, and the estimate's calibration),
 ``signoff_so7.rst`` (the whole sign-off run of release 1.1's layout),
 ``eco_1_2.rst`` (release 1.2's ECO), ``signoff_so9.rst`` (its first record run),
 ``signoff_so10.rst`` (its record run that passed), ``signoff_so11.rst``
-(its release run) and
+(its release run), ``eco_1_3.rst`` (release 1.3's ECO), ``signoff_so12.rst``
+(its first record run), ``signoff_so13.rst`` (its record run that passed),
+``signoff_so14.rst`` (its release run) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -75,6 +77,9 @@ E6     E5, untouched base nets held               ECO             +19.1     0   
 SO9    clean checkout of 60f1af8, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 SO10   clean checkout of 55c6e51, make signoff    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
 SO11   4f8e08a, make signoff with release bars    sign-off        +24.4     0          +5.7      n/a       0      108,438   43,858
+H1     1.3 ECO on SO10's DEF, working fc3ece2     ECO             +19.1     0          +5.8      n/a       0      108,461   n/a
+SO12   clean checkout of 3b4122f, make signoff    sign-off        n/a       n/a        n/a       n/a       n/a    108,461   n/a
+SO13   clean checkout of 003a5ca, make signoff    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers

@@ -8,15 +8,65 @@ banks, and sends each full bucket out as four 512-bit beats with the bucket
 number in `tuser`. Splitters, batch control and counters sit on a 96-bit
 register ring with its own 100 MHz clock. The tile is one flat block on ASAP7
 with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
-0.63 V, 100 C), with about 84,350 synthesized cells and 28 SRAM macros, each
+0.63 V, 100 C), with about 84,800 synthesized cells and 28 SRAM macros, each
 macro clock pin behind a clock gate of its own. The chip feeds its supplies
-through microbumps landed on the tile's M7.
+through microbumps landed on the tile's M7. The release is 1.3, made as an ECO
+on release 1.2's routed database, which is itself an ECO on release 1.1's.
 
 ![Routed layout, run SO7](runs/layout_routed.png)
 
-Release 1.2's ECO cells, highlighted on the routed tile (run SO9's build, whose
-ECO DEF run SO10 rebuilt byte for byte):
-![ECO cells of release 1.2](runs/eco_1_2_tile.png)
+Release 1.3's ECO cells, highlighted on the routed tile (the build of commit
+`fc3ece2`, whose ECO DEF run SO13 rebuilt byte for byte):
+![ECO cells of release 1.3](runs/eco_1_3_tile.png)
+
+## Release 1.3
+
+Release 1.3 mends the core half of the three handshakes between the register
+ring and the core (flop splitter write, counter snapshot, clear of the
+`core_reset` flag). In release 1.2 a clear that the ring took shortly before a
+core reset ended could clear the flag of that reset, so the input opened with
+no batch boundary, and a snapshot cut by a core reset could show done and then
+BUSY again. The request synchronizers and acknowledges of the core half now
+take no core reset, and a clear request that the core sees within 22 cycles
+after edge B of a core reset is stale (`doc/spec.rst`, Resets; the interface's
+rules in `doc/interface.rst`, The core_reset flag and Handshakes across a
+reset). The function is otherwise release 1.2's, and ID still reads 0x0204.
+
+It is made as an ECO on release 1.2's routed database
+(`doc/spec.rst`, Release 1.3 as an ECO; `runs/eco_1_3.rst`):
+
+* Release 1.1's RTL, testbench, model and flow and release 1.2's patches and
+  ECO scripts are unchanged, and make rebuilds both databases from the
+  checkout. `make eco13-layout` stops unless release 1.2's routed DEF is that
+  of runs SO9 to SO11 byte for byte (SHA-256 `7d97a7c0...`).
+* The change is `eco/rtl_1_3.patch` and `eco/bench_1_3.patch`, which `make
+  eco13-sources` applies after release 1.2's patches to a copy in
+  `build/eco_1_3/src`. The testbench's `handshake_resets` run gains a clear
+  sweep (88 cases) and a snapshot sweep (233 cases), which fail on release
+  1.2's RTL and pass on release 1.3's.
+* The patch is derived from the tile's fresh synthesis (`eco/derive_patch_1_3.py`,
+  written to `eco/patch_1_3.tcl` and checked against it in every build) and
+  applied by `flow/eco_1_3.tcl`: 31 new cells beside the ring's configuration
+  registers, ten handshake registers rewired and renamed in place, ten base
+  cells that fed only the old reset terms removed, no base cell moved.
+* `signoff/rp_tile_1_3.toml` (name `rp_tile-1.3`) includes the same locked
+  limits, freezes ports, pins, pin order, outline and placement against
+  release 1.2's routed DEF with the removed and renamed cells listed, and
+  plants two faults that undo the mend.
+
+Run SO12, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+`3b4122f`, stopped at the design check: the commit's design file still listed
+the sweeps as two runs of their own, fourteen in all, where the sign-off
+command takes twelve (`runs/signoff_so12.rst`). The sweeps run inside
+`handshake_resets` since `5ac6aa7`. Run SO13, the same `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `003a5ca` with the locked
+limits beside it, rebuilt the base (SO7's DEF), release 1.2's ECO (SO10's DEF)
+and release 1.3's ECO (the working build's DEF byte for byte), passed the own
+checks and gave SIGNOFF PASS: 30 checks passed, among them frozen (no base cell
+moved; the 20 removed or renamed cells listed), equiv, rtl, crossings, slack,
+power, ir (1.921% on `VDD`, goal met), faults (9 of 9), drc, lvs and goals
+(`runs/signoff_so13.rst`). Its figures are the `rp_tile-1.3` rows of
+`runs/signoff.csv`. A CI run on the same commit passed 31 of 31 steps.
 
 ## Release 1.2
 
@@ -66,9 +116,11 @@ eco-views` with the readback of every view) and gave SIGNOFF PASS under the
 sign-off command's release bars: 31 checks passed, nothing open, and record
 found all 17 recorded figures equal to SO10's (`runs/signoff_so11.rst`). Its
 routed DEFs are SO7's (base) and SO10's (ECO) byte for byte. Release 1.2
-replaces release 1.1 as the release. Release 1.1 stays buildable at
-`a31aec6`, and on later commits `make signoff-base` runs its sign-off on the
-base, which is SO7's DEF byte for byte.
+replaced release 1.1 as the release, and release 1.3 replaces it. Release 1.2
+stays buildable at `4f8e08a`, and on later commits `make signoff-1-2` runs its
+sign-off on its ECO, which is SO10's DEF byte for byte. Release 1.1 stays
+buildable at `a31aec6`, and `make signoff-base` runs its sign-off on the base,
+which is SO7's DEF byte for byte.
 
 ## Release 1.1
 
@@ -142,18 +194,19 @@ configuration.
 
 ## Targets and results
 
-The results are those of release 1.2's layout in run SO10, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `55c6e51`, which gave
-SIGNOFF PASS (see Release 1.2); run SO9 gave the same figures. Release 1.1's
-are in `runs/signoff_so7.rst` and `runs/signoff_so8.rst`, release 1.0's in
-`runs/signoff_so4.rst` and `runs/signoff_so5.rst`. Timing, power and IR drop
+The results are those of release 1.3's layout in run SO13, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `003a5ca`, which gave
+SIGNOFF PASS (see Release 1.3). Release 1.2's are in `runs/signoff_so10.rst`
+and `runs/signoff_so11.rst`, release 1.1's in `runs/signoff_so7.rst` and
+`runs/signoff_so8.rst`, release 1.0's in `runs/signoff_so4.rst` and
+`runs/signoff_so5.rst`. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's assumed
 macro power, so they are estimates.
 
-| Target | Limit | Result (run SO10) |
+| Target | Limit | Result (run SO13) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +24.4 ps at SS, +102.2 at TT, +144.6 at FF (sign-off, extracted) |
-| Hold, also at the fast corner | 8 ps uncertainty | hold slack +5.7 ps at FF in both modes, +13.4 at TT, +21.3 at SS |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.6 ps) | setup slack +23.4 ps at SS, +101.4 at TT, +144.3 at FF (sign-off, extracted) |
+| Hold, also at the fast corner | 8 ps uncertainty | hold slack +5.6 ps at FF in both modes, +13.4 at TT, +21.3 at SS |
 | Register ring clock | 100 MHz, asynchronous | met; every crossing listed and passed (`crossings`) |
 | Scan shift | 100 MHz | setup slack +215.5 ps at SS, hold as above |
 | Port budgets | input 250 ps, output 345 ps, ring 4 ns | in the constraints; `sdc`, `constrained` and `clocks` pass |
@@ -161,7 +214,7 @@ macro power, so they are estimates.
 | Clock skew | within 60 ps | clk 53.8 ps at SS, 45.0 at TT, 47.3 at FF; ring_clk 7.3 ps |
 | Macro clock pins | gated, slew within 60 ps | 40 gates; slew at most 26.9 ps at TT (38.4 at SS); macros 4.0 ps after the flops' mean at SS |
 | Fanout | 30, derived in `doc/spec.rst` (Electrical limits) | worst 30 in both modes at every corner (`electrical`) |
-| SLVT share | at most 28% of cells | 9.4% of the routed layout's 108,438 cells |
+| SLVT share | at most 28% of cells | 9.4% of the routed layout's 108,461 cells |
 | Scan | full scan, chains of at most 2,000 flops | 17 chains, longest 1,864; every chain flushed in simulation |
 | Clock gating | throughout | 347 clock gates in the patched copy's synthesis, 40 of them on the macros' clock pins, 1,647 in the routed netlist with the tree builder's and the ECO's copies |
 | Outline | 1.5 by 1, 63% start; die area at most 67,213 um2 | die 317.52 x 211.68 um (67,212.6 um2), core 308.88 x 203.04 um, fixed at RTL freeze |
@@ -171,18 +224,30 @@ macro power, so they are estimates.
 | Latency, beat to bank write | at most 16 cycles | 15 cycles (testbench) |
 | Throughput, peak | 1 row a lane a cycle | 1.000 (testbench) |
 | Throughput, sustained, 65,536 rows | at least 0.8 a lane | 0.820 (testbench) |
-| Size | about 80,000 cells, 28 macros | 84,746 synthesized cells at LANES = 4 (`size`), 28 macros |
-| Power | none stated | 175.0 mW on the workload's traffic window at TT, 105.6 mW of it in the macros (174.9 mW on release 1.1's layout, 216.4 mW on run SO6's ungated one) |
+| Size | about 80,000 cells, 28 macros | 84,814 synthesized cells at LANES = 4 (`size`), 28 macros |
+| Power | none stated | 175.0 mW on the workload's traffic window at TT (174.9 mW on release 1.1's layout, 216.4 mW on run SO6's ungated one) |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit `98ef887`. Release 1.1 changed the RTL once
 since, for a reason from a report: the macros' ungated clock pins took
-112.4 mW of run SO6's 206.7 mW (`doc/spec.rst`, RTL freeze). The outline is
-fixed with the freeze (`doc/spec.rst`, Outline).
+112.4 mW of run SO6's 206.7 mW (`doc/spec.rst`, RTL freeze). Releases 1.2 and
+1.3 change it by patches in `eco/`, for the new counter and for the two
+handshake defects that the testbench's sweeps show on release 1.2. The outline
+is fixed with the freeze (`doc/spec.rst`, Outline).
 
 Closed, each on the runs named above:
 
+* Release 1.3's handshake change, specified (`doc/interface.rst`, The
+  core_reset flag and Handshakes across a reset; `doc/spec.rst`, Resets),
+  patched (`eco/rtl_1_3.patch`, `eco/bench_1_3.patch`) and tested on the
+  patched copy: the clear and snapshot sweeps of DR-9 fail on release 1.2 and
+  pass on release 1.3, with 100% line and branch coverage, mutants at 28 of 30
+  and 19 of 20, and both planted faults of DR-9 caught. The ECO on release
+  1.2's rebuilt database, with no base cell moved, in CI and in `make signoff`,
+  its layout judged by run SO13 and the own checks (`runs/eco_1_3.rst`,
+  `runs/signoff_so13.rst`), and the views written from its database and read
+  back (the LEF equal to release 1.2's).
 * Release 1.2's counter, specified (`doc/interface.rst`, Batch stall
   cycles), patched (`eco/rtl.patch`, `eco/bench.patch`) and tested on the
   patched copy: the testbench checks all six counters in every run that reads
@@ -240,8 +305,21 @@ Closed, each on the runs named above:
 
 Open, and known weaknesses:
 
-* The ECO left hold at +5.7 ps at FF, 3 ps less than release 1.1's, above the
-  flow's 5 ps margin.
+* No run aims a core reset at the cycles between a clear's arrival in the core
+  and edge A+1, in which the flag reads 0 (DR-38); the interface states the
+  outcome.
+* The snapshot sweep steps `rst_n` by half a cycle, but the reset synchronizer
+  samples it only at `clk` edges, so neighbouring steps give the same edges A
+  and B; the sweeps ran at seed 1, with seeds 2, 3 and 7 tried once.
+* The back-pressure figure of about 28 waiting fills (32 with two lanes) holds
+  for evenly spread keys; four fills that complete in one cycle every 16 beats
+  stall the input at 24 with four lanes.
+* The latency run sends its four beats back to back. At four lanes the first
+  three have left the input stage when the fourth is sent, as the interface
+  says; at two lanes they would not have, and that run is not built.
+
+* Release 1.2's ECO left hold at +5.7 ps at FF, 3 ps less than release
+  1.1's, and release 1.3's keeps it (+5.6 ps), above the flow's 5 ps margin.
 * Release 1.1's documents give `clk` 343.2 ps and 50.5 ps at SS, where the
   own checks' clock report gives 347.1 ps and 53.8 ps on the same DEF: the
   earlier figures are the clock report read with the flow's final SPEF
@@ -258,10 +336,11 @@ Open, and known weaknesses:
   too late to gate it; the files gained little from their gates.
 * The flops of `clk` spread over 53.8 ps at SS, within the 60 ps limit but
   wider than release 1.0's 40.6 ps. The plan's clock budget (macros about
-  25 ps ahead of the flops) is not met; the macros come 2.7 ps after the
-  flops' mean (`doc/design_review.rst`, DR-13).
-* Mutant survivors are read and explained in `runs/README.rst`; none was
-  proved equivalent. The two of the gated clocks (an inverted test enable and
+  25 ps ahead of the flops) is not met; the macros come 4.0 ps after the
+  flops' mean at SS (`doc/design_review.rst`, DR-13).
+* Mutant survivors are read and explained in `runs/README.rst` (numbered 13,
+  15 and 107 in release 1.3's runs, 14, 15 and 106 before); none was proved
+  equivalent. The two of the gated clocks (an inverted test enable and
   a stuck write enable) change only a macro's idle clock or its writes in scan
   shift, which the locked testbench cannot see; the unit testbench catches
   both.
@@ -290,15 +369,17 @@ simulator, synthesis and its equivalence proof, the four-state reset check, the
 layout flow at full size through detailed routing, the early sign-off run on the
 placed layout, the floorplan and scan check, the equivalence of the routed
 netlist, and the checks of the routed layout and the views listed in
-`scripts/run_ci.sh`. For release 1.2 it then runs the patched model's
-self-test and the sign-off command's function checks on the patched copy, the
-macro clock unit testbench, the four-state bench and the reset check on it,
-the proof of its synthesis, the ECO on the rebuilt base (which first checks
-the base's DEF against SO7's and the patch against a fresh derivation), the
-floorplan and routed checks of the ECO's layout, its proof against the
-patched copy's synthesis, its clock report, the scan shift of its chains and
-its views. It fails on a router DRC marker, an antenna violation or negative
-slack that `signoff/pending` does not list. Other targets:
+`scripts/run_ci.sh`. It then builds release 1.2's ECO on the rebuilt base
+(which first checks the base's DEF against SO7's and the patch against a fresh
+derivation) and checks that ECO's DEF against SO10's. For release 1.3 it runs
+the patched model's self-test and the sign-off command's function checks on
+the patched copy, the macro clock unit testbench, the four-state bench and the
+reset check on it, the proof of its synthesis, the ECO on release 1.2's
+database (after checking the patch against a fresh derivation), the floorplan
+and routed checks of the ECO's layout, its proof against the patched copy's
+synthesis, its clock report, the scan shift of its chains and its views. It
+fails on a router DRC marker, an antenna violation or negative slack that
+`signoff/pending` does not list. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -308,11 +389,15 @@ slack that `signoff/pending` does not list. Other targets:
 | `make early` | the sign-off command's early run on the placed layout |
 | `make views` | the hand-off views in `build/layout/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of both modes) and their readback in fresh timer sessions |
 | `make own-checks` | the project's own checks of the routed layout (routed slack, SLVT share, floorplan and scan, clock insertion and skew, scan shift, four-state reset, both equivalence proofs, views) |
-| `make signoff` | release 1.2: the base and the ECO from a clean checkout, the ECO's own checks (`make eco-own-checks`), then the whole sign-off run of `signoff/rp_tile_1_2.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | release 1.3: the base and both ECOs from a clean checkout, release 1.3's own checks (`make eco13-own-checks`), then the whole sign-off run of `signoff/rp_tile_1_3.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff-1-2` | release 1.2's own checks and sign-off run of `signoff/rp_tile_1_2.toml` on its ECO |
 | `make signoff-base` | release 1.1's own checks and sign-off run of `signoff/rp_tile.toml` on the base |
 | `make eco-sources`, `eco-synth`, `eco-patch` | the patched copy in `build/eco_1_2/src`, its synthesis, and the patch derived again and compared with `eco/patch.tcl` |
 | `make eco-layout` | the base, its DEF checked against SO7's, then the ECO through its final DEF, GDS, netlist and SPEF in `build/eco_1_2` |
 | `make eco-views`, `eco-picture`, `eco-rerouted` | release 1.2's hand-off views in `build/eco_1_2/views` with their readback, the pictures of the ECO's cells, and the nets it rerouted by cause |
+| `make eco13-sources`, `eco13-synth`, `eco13-patch` | release 1.3's patched copy in `build/eco_1_3/src`, its synthesis, and the patch derived again and compared with `eco/patch_1_3.tcl` |
+| `make eco13-layout` | release 1.2's ECO, its DEF checked against SO10's, then release 1.3's ECO through its final DEF, GDS, netlist and SPEF in `build/eco_1_3`, with the list of removed base cells |
+| `make eco13-views`, `eco13-picture`, `eco13-rerouted` | release 1.3's hand-off views in `build/eco_1_3/views` with their readback, the pictures of its cells, and the nets it rerouted by cause |
 | `make layout-ir` | the project's static IR estimate of a layout under the landing feed, whole M7 and strap ends (`runs/ir_feed.rst`) |
 | `make layout-usage` | the global route's use of each layer in the lanes' rows, over their register files and over the die (`runs/grid_lanes.rst`) |
 | `make path-record` | `runs/paths.rst`, the worst paths of the last whole sign-off run by class |
@@ -336,8 +421,8 @@ of them runs each step are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow's settings and hooks, and the seven-layer platform script |
 | `scripts/` | the project's own checks (floorplan, clock tree, scan shift) and CI |
-| `signoff/` | the sign-off configurations of releases 1.1 and 1.2, the locked limits and the pending list |
-| `eco/` | release 1.2's patches of the RTL and testbench, the read side's module, the patch's generator and the generated patch |
+| `signoff/` | the sign-off configurations of releases 1.1, 1.2 and 1.3, the locked limits and the pending list |
+| `eco/` | release 1.2's and release 1.3's patches of the RTL and testbench, their design files, the read side's module, the patches' generators and the generated patches |
 | `tests/` | unit benches, scan and reset checks |
 | `doc/` | specification, interface, bucket engine, design review, integration notes |
 | `runs/` | run records, the runs table, pictures and sign-off excerpts |
