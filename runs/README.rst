@@ -80,6 +80,7 @@ SO11   4f8e08a, make signoff with release bars    sign-off        +24.4     0   
 H1     1.3 ECO on SO10's DEF, working fc3ece2     ECO             +19.1     0          +5.8      n/a       0      108,461   n/a
 SO12   clean checkout of 3b4122f, make signoff    sign-off        n/a       n/a        n/a       n/a       n/a    108,461   n/a
 SO13   clean checkout of 003a5ca, make signoff    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
+SO14   51b3636, make signoff with release bars    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers

@@ -10,8 +10,9 @@ register ring with its own 100 MHz clock. The tile is one flat block on ASAP7
 with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
 0.63 V, 100 C), with about 84,800 synthesized cells and 28 SRAM macros, each
 macro clock pin behind a clock gate of its own. The chip feeds its supplies
-through microbumps landed on the tile's M7. The release is 1.3, made as an ECO
-on release 1.2's routed database, which is itself an ECO on release 1.1's.
+through microbumps landed on the tile's M7. Release 1.3, an ECO on release
+1.2's routed database (itself an ECO on release 1.1's), is signed off by run
+SO13 but has not passed the release bars; release 1.2 stays the release.
 
 ![Routed layout, run SO7](runs/layout_routed.png)
 
@@ -68,6 +69,16 @@ power, ir (1.921% on `VDD`, goal met), faults (9 of 9), drc, lvs and goals
 (`runs/signoff_so13.rst`). Its figures are the `rp_tile-1.3` rows of
 `runs/signoff.csv`. A CI run on the same commit passed 31 of 31 steps.
 
+Commit `51b3636` adds those figures. Run SO14, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it, passed 30 checks
+(record found all 19 figures equal to SO13's) but ended SIGNOFF FAIL: the
+sign-off command stopped inside its faults check, unable to find the report
+of the run it had started for the first planted fault
+(`runs/signoff_so14.rst`). The same faults passed in SO13. The cause is not
+traced and the run was not repeated, so release 1.3 has not passed the
+release bars: it is signed off by SO13 but not released, and release 1.2
+(`4f8e08a`) stays the release. A CI run on `51b3636` passed 31 of 31 steps.
+
 ## Release 1.2
 
 Release 1.2 adds a sixth counter, BATCH_STALL_CYCLES at 0x0015, which counts
@@ -116,7 +127,8 @@ eco-views` with the readback of every view) and gave SIGNOFF PASS under the
 sign-off command's release bars: 31 checks passed, nothing open, and record
 found all 17 recorded figures equal to SO10's (`runs/signoff_so11.rst`). Its
 routed DEFs are SO7's (base) and SO10's (ECO) byte for byte. Release 1.2
-replaced release 1.1 as the release, and release 1.3 replaces it. Release 1.2
+replaced release 1.1 as the release, and stays it until release 1.3 passes
+its release run. Release 1.2
 stays buildable at `4f8e08a`, and on later commits `make signoff-1-2` runs its
 sign-off on its ECO, which is SO10's DEF byte for byte. Release 1.1 stays
 buildable at `a31aec6`, and `make signoff-base` runs its sign-off on the base,
@@ -304,6 +316,10 @@ Closed, each on the runs named above:
 * The tile is one flat level, so flat timing across a hierarchy does not apply.
 
 Open, and known weaknesses:
+
+* Release 1.3's release run SO14 ended SIGNOFF FAIL on an error inside the
+  sign-off command's faults check (`runs/signoff_so14.rst`); it is to be run
+  again from a clean checkout of `51b3636`.
 
 * No run aims a core reset at the cycles between a clear's arrival in the core
   and edge A+1, in which the flag reads 0 (DR-38); the interface states the
