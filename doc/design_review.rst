@@ -33,7 +33,8 @@ patch in ``tests/faults/`` listed in the fault list of the sign-off
 configuration. Sign-off applies it to a copy of the project and passes only if
 the named run then fails. The protocol models are the two Murphi models of the
 *Bucket engine* document (``make model``, outside CI and sign-off), and the unit
-testbenches are those in ``tests/unit/``, also outside CI and sign-off. A figure
+testbenches are those in ``tests/unit/``, outside sign-off. CI runs the macro
+clock and clear window testbenches, and not the others. A figure
 with a run name comes from that run in runs/README.rst. Where the coverage is
 partial, the row says so.
 
@@ -608,8 +609,12 @@ partial, the row says so.
      - minor
      - The interface's row for the clear under ``rst_n`` gives both outcomes
        (*rp_tile interface*, Handshakes across a reset).
-     - The document. No run aims a core reset at the cycles between a clear's
-       arrival in the core and edge A+1.
+     - The document, and the unit testbench ``tests/unit/clear_window_tb.sv``
+       (``make eco13-clear-window``, in CI). It moves edge A of a core reset in
+       steps of one ``clk`` cycle from 20 cycles before the clear's arrival to
+       32 after it (53 cases) and checks the flag, STATUS bit 0,
+       ``s_axis_tready`` and ``m_axis`` cycle by cycle against the interface.
+       It fails on six altered copies of the RTL (``runs/clear_window.rst``).
    * - DR-39
      - The specification said that the core half of the handshakes follows a
        ring reset within three ``clk`` cycles. With the crossing's wire near
