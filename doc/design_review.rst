@@ -434,7 +434,12 @@ partial, the row says so.
        (``runs/signoff_so7.rst``, ``runs/signoff_so8.rst``). Release 1.2
        was recorded by run SO10 and passed with ``--release`` from a clean
        checkout of 4f8e08a in run SO11 (``runs/signoff_so10.rst``,
-       ``runs/signoff_so11.rst``).
+       ``runs/signoff_so11.rst``). Release 1.3 was recorded by run SO13, its
+       rows committed in 51b3636, and passed with ``--release`` from a clean
+       checkout of 5345722, which changes only the README and run records
+       after it, in run SO15 (``runs/signoff_so13.rst``,
+       ``runs/signoff_so15.rst``). Run SO14 before it stopped on a full disk
+       (``runs/signoff_so14.rst``).
    * - DR-20
      - The clock-gate wrapper's x2 gate on one 25 fF macro pin gives about
        96 ps of slew at TT (148 ps at SS) against 60 ps, and adds about 81 ps

@@ -25,6 +25,29 @@ The behaviour at the ports and registers is specified in the *rp_tile
 interface* document, and the design in the *rp_tile specification*.
 
 
+Release 1.3
+===========
+
+Release 1.3 keeps the function and the registers of release 1.2, and ID still
+reads 0x0204. It changes how the ring's three handshakes with the core behave
+when the core is reset during one of them: a snapshot is done once, with the
+counts from before the reset or from after it, and a ``core_reset`` clear can
+no longer erase the record of a later reset. The *rp_tile interface* document
+gives the outcomes (Handshakes across a reset, The core_reset flag).
+
+The change is an ECO on release 1.2's routed database. The pins, the outline
+and the LEF abstract are unchanged, and the abstract written from the ECO's
+database equals release 1.2's byte for byte. The other views are written again
+from the ECO's database and read back, and every port's slack through the new
+Liberty lies within 5.3 ps of the flat netlist's at every corner (the readback
+of ``make eco13-views``, which writes them to ``build/eco_1_3/views``). Hold at
+FF is +5.6 ps, power 174.96 mW and the drop 1.921% on ``VDD`` (run SO13). The
+figures below from release 1.1's or 1.2's layout describe release 1.3 as well.
+Release 1.3 is commit 5345722: run SO13 recorded it from a clean checkout of
+003a5ca, and run SO15 passed it with the release bars from a clean checkout of
+5345722 (runs/signoff_so13.rst, runs/signoff_so15.rst).
+
+
 Release 1.2
 ===========
 

@@ -20,7 +20,9 @@ for the feeds a chip can build, and the estimate's calibration),
 ``signoff_so10.rst`` (its record run that passed), ``signoff_so11.rst``
 (its release run), ``eco_1_3.rst`` (release 1.3's ECO), ``signoff_so12.rst``
 (its first record run), ``signoff_so13.rst`` (its record run that passed),
-``signoff_so14.rst`` (its release run) and
+``signoff_so14.rst`` (its release run, stopped by a full disk),
+``signoff_so15.rst`` (its release run that passed), ``clear_window.rst`` (a
+core reset against a clear that has reached the core) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,
@@ -81,6 +83,7 @@ H1     1.3 ECO on SO10's DEF, working fc3ece2     ECO             +19.1     0   
 SO12   clean checkout of 3b4122f, make signoff    sign-off        n/a       n/a        n/a       n/a       n/a    108,461   n/a
 SO13   clean checkout of 003a5ca, make signoff    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
 SO14   51b3636, make signoff with release bars    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
+SO15   5345722, make signoff with release bars    sign-off        +23.4     0          +5.6      n/a       0      108,461   43,861
 =====  =========================================  ==============  ========  =========  ========  ========  =====  ========  ===========
 
 Cells are the synthesized cells for S1 and the placed standard cells, fillers

@@ -19,8 +19,16 @@ record among them (19 of 19, every figure equal to SO13's), and ended::
 
 The command stopped inside its own faults check: it could not find the report
 of the run that it had started in its copy for the first fault
-(``faults/reader_ignores_rows_in_flight/run/report.json``). The same nine
-faults passed in SO13 from a clean checkout of 003a5ca and in a faults-only
-run in the working checkout. The cause was not traced, and the run was not
-repeated before the work landed. Release 1.3 has therefore not passed the
-release bars, and release 1.2 stays the release.
+(``faults/reader_ignores_rows_in_flight/run/report.json``). Eight run logs of
+fault copies were found after the run, and each of them holds::
+
+  OSError: [Errno 28] No space left on device
+
+The machine's disk was full. Build folders of earlier runs under
+``/var/cache`` held about 80 GB, and SO14's own build, the CI run beside it and
+the copies of the project that the faults check makes took the rest, so the
+copies could not write their reports. The CI run of
+the same stop failed in its routing step on the same full disk. The design and
+the sign-off command played no part. The old folders were removed, which left
+94 GB free, and the release run was repeated as SO15
+(``runs/signoff_so15.rst``).

@@ -11,8 +11,8 @@ with M8, M9, V7 and V8 removed, clocked at 1.45 GHz at the slow corner (SS,
 0.63 V, 100 C), with about 84,800 synthesized cells and 28 SRAM macros, each
 macro clock pin behind a clock gate of its own. The chip feeds its supplies
 through microbumps landed on the tile's M7. Release 1.3, an ECO on release
-1.2's routed database (itself an ECO on release 1.1's), is signed off by run
-SO13 but has not passed the release bars; release 1.2 stays the release.
+1.2's routed database (itself an ECO on release 1.1's), is the release: commit
+`5345722`, recorded by run SO13 and passed with the release bars by run SO15.
 
 ![Routed layout, run SO7](runs/layout_routed.png)
 
@@ -73,11 +73,22 @@ Commit `51b3636` adds those figures. Run SO14, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of it, passed 30 checks
 (record found all 19 figures equal to SO13's) but ended SIGNOFF FAIL: the
 sign-off command stopped inside its faults check, unable to find the report
-of the run it had started for the first planted fault
-(`runs/signoff_so14.rst`). The same faults passed in SO13. The cause is not
-traced and the run was not repeated, so release 1.3 has not passed the
-release bars: it is signed off by SO13 but not released, and release 1.2
-(`4f8e08a`) stays the release. A CI run on `51b3636` passed 31 of 31 steps.
+of the run it had started for the first planted fault. The machine's disk was
+full, and the fault copies' logs end with `No space left on device`
+(`runs/signoff_so14.rst`). A CI run on `51b3636` passed 31 of 31 steps.
+
+Release 1.3 is commit `5345722`, which changes only the README and run records
+after `51b3636`. Run SO15, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of it with the locked limits beside it and the disk cleared, rebuilt
+the three DEFs byte for byte (release 1.3's ECO `ddd3db46...`), passed the own
+checks and gave SIGNOFF PASS with the release bars: 31 checks passed, faults 9
+of 9, record 19 of 19 equal to SO13's (`runs/signoff_so15.rst`). A CI run on
+the same commit passed 31 of 31 steps. Release 1.3 stays buildable at
+`5345722`. Later commits add the clear window unit testbench to CI
+(`runs/clear_window.rst`; a CI run on `5d2f2a3`, which adds it, passed 32 of 32
+steps) and change documents and run records; they change
+no build input of the release, and `make signoff` still runs release 1.3's
+sign-off.
 
 ## Release 1.2
 
@@ -208,7 +219,8 @@ configuration.
 
 The results are those of release 1.3's layout in run SO13, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit `003a5ca`, which gave
-SIGNOFF PASS (see Release 1.3). Release 1.2's are in `runs/signoff_so10.rst`
+SIGNOFF PASS (see Release 1.3); release run SO15 found every recorded figure
+equal. Release 1.2's are in `runs/signoff_so10.rst`
 and `runs/signoff_so11.rst`, release 1.1's in `runs/signoff_so7.rst` and
 `runs/signoff_so8.rst`, release 1.0's in `runs/signoff_so4.rst` and
 `runs/signoff_so5.rst`. Timing, power and IR drop
@@ -260,6 +272,9 @@ Closed, each on the runs named above:
   its layout judged by run SO13 and the own checks (`runs/eco_1_3.rst`,
   `runs/signoff_so13.rst`), and the views written from its database and read
   back (the LEF equal to release 1.2's).
+* Release 1.3 (`5345722`): record run SO13 and its figures in
+  `runs/signoff.csv`, and release run SO15 with the release bars from a clean
+  checkout (`runs/signoff_so13.rst`, `runs/signoff_so15.rst`).
 * Release 1.2's counter, specified (`doc/interface.rst`, Batch stall
   cycles), patched (`eco/rtl.patch`, `eco/bench.patch`) and tested on the
   patched copy: the testbench checks all six counters in every run that reads
@@ -304,6 +319,9 @@ Closed, each on the runs named above:
   passing in both simulators, 100% line and branch coverage, and the mutant
   bars met. A unit testbench (`tests/unit/macro_clock_tb.sv`, in CI) checks
   that each macro clock runs exactly in the cycles that access its macro.
+  Another (`tests/unit/clear_window_tb.sv`, in CI) moves a core reset across
+  the cycles in which a clear has reached the core before edge A+1 (DR-38),
+  53 cases on release 1.3's RTL (`runs/clear_window.rst`).
 * Synthesis proved equal to the RTL, and the routed netlist proved equal to the
   synthesized one in CI, register by register (`tools/README.rst`).
 * The hand-off views, read back as the chip would read them, and the
@@ -317,13 +335,6 @@ Closed, each on the runs named above:
 
 Open, and known weaknesses:
 
-* Release 1.3's release run SO14 ended SIGNOFF FAIL on an error inside the
-  sign-off command's faults check (`runs/signoff_so14.rst`); it is to be run
-  again from a clean checkout of `51b3636`.
-
-* No run aims a core reset at the cycles between a clear's arrival in the core
-  and edge A+1, in which the flag reads 0 (DR-38); the interface states the
-  outcome.
 * The snapshot sweep steps `rst_n` by half a cycle, but the reset synchronizer
   samples it only at `clk` edges, so neighbouring steps give the same edges A
   and B; the sweeps ran at seed 1, with seeds 2, 3 and 7 tried once.
@@ -413,6 +424,7 @@ fails on a router DRC marker, an antenna violation or negative slack that
 | `make eco-views`, `eco-picture`, `eco-rerouted` | release 1.2's hand-off views in `build/eco_1_2/views` with their readback, the pictures of the ECO's cells, and the nets it rerouted by cause |
 | `make eco13-sources`, `eco13-synth`, `eco13-patch` | release 1.3's patched copy in `build/eco_1_3/src`, its synthesis, and the patch derived again and compared with `eco/patch_1_3.tcl` |
 | `make eco13-layout` | release 1.2's ECO, its DEF checked against SO10's, then release 1.3's ECO through its final DEF, GDS, netlist and SPEF in `build/eco_1_3`, with the list of removed base cells |
+| `make eco13-clear-window` | the clear window unit testbench on release 1.3's patched copy (DR-38) |
 | `make eco13-views`, `eco13-picture`, `eco13-rerouted` | release 1.3's hand-off views in `build/eco_1_3/views` with their readback, the pictures of its cells, and the nets it rerouted by cause |
 | `make layout-ir` | the project's static IR estimate of a layout under the landing feed, whole M7 and strap ends (`runs/ir_feed.rst`) |
 | `make layout-usage` | the global route's use of each layer in the lanes' rows, over their register files and over the die (`runs/grid_lanes.rst`) |
