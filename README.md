@@ -138,8 +138,8 @@ eco-views` with the readback of every view) and gave SIGNOFF PASS under the
 sign-off command's release bars: 31 checks passed, nothing open, and record
 found all 17 recorded figures equal to SO10's (`runs/signoff_so11.rst`). Its
 routed DEFs are SO7's (base) and SO10's (ECO) byte for byte. Release 1.2
-replaced release 1.1 as the release, and stays it until release 1.3 passes
-its release run. Release 1.2
+replaced release 1.1 as the release, until release 1.3 replaced it (run
+SO15). Release 1.2
 stays buildable at `4f8e08a`, and on later commits `make signoff-1-2` runs its
 sign-off on its ECO, which is SO10's DEF byte for byte. Release 1.1 stays
 buildable at `a31aec6`, and `make signoff-base` runs its sign-off on the base,
