@@ -269,7 +269,8 @@ ECO13_SIM_VARS       = SIM_DESIGN=eco/design_1_3.json SIM_RTL="$$(python3 -c "im
   SIM_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design_1_3.json'))['bench']['files']))")"
 
 .PHONY: eco13-model eco13-function eco13-routed-check eco13-layout-check eco13-clock-report eco13-scan-shift \
-  eco13-bench-4state eco13-reset-x eco13-macro-clocks eco13-clear-window eco13-views eco13-own-checks eco13-rerouted
+  eco13-bench-4state eco13-reset-x eco13-macro-clocks eco13-clear-window eco13-lanes eco13-views eco13-own-checks \
+  eco13-rerouted
 
 eco13-model: eco13-sources
 	python3 $(ECO13_SOURCES)/model/rp_model.py selftest
@@ -303,6 +304,11 @@ eco13-macro-clocks: eco13-sources
 
 eco13-clear-window: eco13-sources
 	RTL_DIR=$(CURDIR)/$(ECO13_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO13_WORK)/unit/clear_window tests/unit/clear_window_run.sh
+
+# The tile's testbench on the tile built with two and three lanes
+eco13-lanes: eco13-sources
+	DESIGN=$(CURDIR)/eco/design_1_3.json RTL_DIR=$(CURDIR)/$(ECO13_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO13_WORK)/lanes \
+	  tests/lanes_run.sh 2 3
 
 eco13-views: eco13-layout
 	$(MAKE) -f tools/pnr.mk layout-views LAYOUT_VIEWS_DB=$(CURDIR)/$(ECO13_RESULTS) \
