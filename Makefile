@@ -269,7 +269,8 @@ ECO13_SIM_VARS       = SIM_DESIGN=eco/design_1_3.json SIM_RTL="$$(python3 -c "im
   SIM_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design_1_3.json'))['bench']['files']))")"
 
 .PHONY: eco13-model eco13-function eco13-routed-check eco13-layout-check eco13-clock-report eco13-scan-shift \
-  eco13-bench-4state eco13-reset-x eco13-macro-clocks eco13-clear-window eco13-lanes eco13-views eco13-own-checks \
+  eco13-bench-4state eco13-reset-x eco13-macro-clocks eco13-clear-window eco13-lanes eco13-search \
+  eco13-lanes-mutants eco13-views eco13-own-checks \
   eco13-rerouted
 
 eco13-model: eco13-sources
@@ -309,6 +310,14 @@ eco13-clear-window: eco13-sources
 eco13-lanes: eco13-sources
 	DESIGN=$(CURDIR)/eco/design_1_3.json RTL_DIR=$(CURDIR)/$(ECO13_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO13_WORK)/lanes \
 	  tests/lanes_run.sh 2 3
+
+# The search-path unit testbench (input stage and lanes) at four, three and two lanes
+eco13-search: eco13-sources
+	RTL_DIR=$(CURDIR)/$(ECO13_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO13_WORK)/unit/search tests/unit/search_run.sh 4 3 2
+
+# One-line faults of the gearbox against both testbenches above (outside CI)
+eco13-lanes-mutants: eco13-sources
+	RTL_DIR=$(CURDIR)/$(ECO13_SOURCES)/rtl BUILD_DIR=$(CURDIR)/$(ECO13_WORK)/lanes_mutants tests/lanes_mutants.sh
 
 eco13-views: eco13-layout
 	$(MAKE) -f tools/pnr.mk layout-views LAYOUT_VIEWS_DB=$(CURDIR)/$(ECO13_RESULTS) \

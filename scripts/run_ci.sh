@@ -58,6 +58,7 @@ step eco13-function    make eco13-function
 step eco13-macro-clocks make eco13-macro-clocks
 step eco13-clear-window make eco13-clear-window
 step eco13-lanes       make eco13-lanes
+step eco13-search      make eco13-search
 step eco13-bench-4state make eco13-bench-4state
 step eco13-reset-x     make eco13-reset-x
 step eco13-equivalence make eco13-equivalence

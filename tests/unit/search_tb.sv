@@ -136,6 +136,7 @@ module search_tb #(
   int batch_rows_out = 0;
   bit batch_open = 0;
   bit input_closed = 0;
+  bit tlast_rows = 0;
   bit end_seen = 0;
   bit enable_prev = 0;
   bit rst_prev = 1;
@@ -177,6 +178,7 @@ module search_tb #(
       end
       if (s_axis_tlast) begin
         input_closed = 1;
+        tlast_rows = |{s_axis_tkeep[48], s_axis_tkeep[32], s_axis_tkeep[16], s_axis_tkeep[0]};
       end
     end
 
@@ -237,6 +239,11 @@ module search_tb #(
         if (batch_rows_out != batch_rows_in || expected.size() != 0) begin
           fail($sformatf("end marker after %0d of %0d rows", batch_rows_out, batch_rows_in));
         end
+        // The marker goes with the last group of rows, or alone when the
+        // tlast beat is empty (doc/spec.rst, Input stage)
+        if (lane_valid == 0 && tlast_rows) begin
+          fail("end marker alone after a tlast beat with rows");
+        end
         if (end_seen) begin
           fail("second end marker in one batch");
         end
@@ -255,6 +262,7 @@ module search_tb #(
       end
       batch_open = 0;
       input_closed = 0;
+      tlast_rows = 0;
       end_seen = 0;
       batch_rows_in = 0;
       batch_rows_out = 0;
@@ -298,6 +306,7 @@ module search_tb #(
       expected.delete();
       batch_open = 0;
       input_closed = 0;
+      tlast_rows = 0;
       end_seen = 0;
       batch_rows_in = 0;
       batch_rows_out = 0;
