@@ -4,7 +4,9 @@
 # at two and three lanes) and tests/unit/search_run.sh (the search-path unit
 # testbench at three and two lanes). A fault is detected when either fails;
 # the script fails when a fault is not detected, when its text is not found
-# once, or when a build fails.
+# once, or when a build fails. A listed survivor (below) is one that no
+# output can show; the script fails when it is detected, so that the list
+# states what is true.
 #
 # Usage: tests/lanes_mutants.sh [FAULT ...]   (default all)
 # Environment: RTL_DIR (default build/eco_1_3/src/rtl), BUILD_DIR, JOBS
@@ -69,6 +71,18 @@ open(path, "w").write(text.replace(good, bad))
 PY
 }
 
+# fill_one_past also writes the slot just past the rows held. That slot holds
+# no row, and a slot comes to hold a row only in a cycle that writes it (a
+# fill, or a shift from a slot that holds a row), so the extra write never
+# reaches group_valid, group_end or a valid row of group_row; only rows the
+# lanes mark invalid differ. Argued, not proved (runs/lanes.rst).
+listed_survivor() {
+  case $1 in
+    fill_one_past) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
 names=${*:-$(fault list -)}
 [ -n "$names" ] || { echo "lanes_mutants: no faults to run"; exit 1; }
 mkdir -p "$build"
@@ -125,18 +139,31 @@ done
 wait
 
 failed=0
+survived=0
 for name in $names; do
   if [ -f "$build/$name/result.txt" ]; then
     line=$(cat "$build/$name/result.txt")
   else
     line="fault $name: ERROR no result"
   fi
+  if listed_survivor "$name"; then
+    case $line in
+      *": NOT detected"*)
+        line="${line/NOT detected/survives (listed)}"
+        survived=$((survived + 1)) ;;
+      *)
+        line="$line (listed survivor, other outcome)"
+        failed=$((failed + 1)) ;;
+    esac
+  else
+    case $line in *": detected;"*) ;; *) failed=$((failed + 1)) ;; esac
+  fi
   echo "$line"
-  case $line in *": detected;"*) ;; *) failed=$((failed + 1)) ;; esac
 done
 
+total=$(echo $names | wc -w)
 if [ $failed -ne 0 ]; then
-  echo "lanes_mutants: FAIL, $failed of $(echo $names | wc -w) not detected or not run"
+  echo "lanes_mutants: FAIL, $failed of $total not detected, not run or not as listed"
   exit 1
 fi
-echo "lanes_mutants: PASS, $(echo $names | wc -w) of $(echo $names | wc -w) detected"
+echo "lanes_mutants: PASS, $((total - survived)) of $total detected, $survived listed survivors"

@@ -10,9 +10,12 @@
 # Usage: tests/lanes_run.sh [LANES ...]   (default 2 3)
 # Environment: DESIGN (design file, default eco/design_1_3.json), RTL_DIR
 # (folder of the design's RTL, default that of the design file's first RTL
-# file), BENCH (testbench, default the design file's), BUILD_DIR.
+# file), BENCH (testbench, default the design file's), LIMITS (default
+# signoff/rp_tile.limits.toml), BUILD_DIR.
 #
-# A run passes only on its BENCH PASS line with no BENCH FAIL. A listed miss
+# A run passes only on its BENCH PASS line with no BENCH FAIL and with each
+# figure it prints within its goal in signoff/rp_tile.limits.toml (the
+# testbench prints figures and leaves them to be judged). A listed miss
 # (below) counts as a miss only when its log holds exactly the listed failure
 # and nothing else fails; any other failure of that run, or its passing,
 # fails the step, so that the list states what is true.
@@ -38,6 +41,50 @@ elif what == "runs":
     if len(runs) != len(design["bench"]["plusargs"]) or not runs:
         sys.exit("design file: a plusarg that is not +test=NAME")
     print("\n".join(runs))
+EOF
+}
+
+# Goals of the bench's figures: FIGURE name, min or max, value
+goals=$(python3 - "${LIMITS:-$root/signoff/rp_tile.limits.toml}" <<'EOF'
+import sys, tomllib
+limits = tomllib.load(open(sys.argv[1], "rb"))
+names = {"bench_sustained_rows_per_lane_cycle": "sustained_rows_per_lane_cycle",
+         "bench_peak_rows_per_lane_cycle": "peak_rows_per_lane_cycle",
+         "bench_max_uncontended_latency_cycles": "uncontended_latency_cycles"}
+found = {}
+for goal in limits.get("goal", []):
+    if goal.get("figure") in names:
+        for side in ("min", "max"):
+            if side in goal:
+                found[names[goal["figure"]]] = (side, goal[side])
+if len(found) != len(names):
+    sys.exit("limits: goals missing for %s" % ", ".join(sorted(set(names.values()) - set(found))))
+for name, (side, value) in sorted(found.items()):
+    print(name, side, value)
+EOF
+) || { echo "lanes_run: cannot read the figures' goals"; exit 1; }
+
+# Figures of a log outside their goals, one line each
+figures_outside() {
+  python3 - "$1" "$goals" <<'EOF'
+import re, sys
+goals = {}
+for line in sys.argv[2].splitlines():
+    name, side, value = line.split()
+    goals[name] = (side, float(value))
+for line in open(sys.argv[1], errors="replace"):
+    if not line.startswith("FIGURE "):
+        continue
+    m = re.match(r"FIGURE (\S+) ([0-9.]+)$", line.strip())
+    if not m:
+        print("figure line not read: %s" % line.strip())
+        continue
+    if m.group(1) not in goals:
+        continue
+    side, goal = goals[m.group(1)]
+    value = float(m.group(2))
+    if (side == "min" and value < goal) or (side == "max" and value > goal):
+        print("figure %s %s, goal %s %s" % (m.group(1), m.group(2), side, goal))
 EOF
 }
 
@@ -97,15 +144,18 @@ for lanes in $lanes_list; do
     verdict=$(grep -v "^- \|^%\|^\[[0-9]*\] %" "$log" | tail -n 1)
     fails=$(grep "^BENCH FAIL" "$log" | grep -v "^BENCH FAIL: 1 errors in test $run\$" | sed 's/ (at [^)]*)$//')
     figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+    outside=$(figures_outside "$log") || outside="figures not read"
     if expected=$(listed_miss "$lanes" "$run"); then
-      if [ "$fails" = "$expected" ] && grep -q "^BENCH FAIL: 1 errors in test $run\$" "$log"; then
+      if [ "$fails" = "$expected" ] && grep -q "^BENCH FAIL: 1 errors in test $run\$" "$log" &&
+         ! echo "$outside" | grep -v "^figure uncontended_latency_cycles " | grep -q .; then
         result="miss (listed)"
         missed=$((missed + 1))
       else
         result="FAIL (listed miss, other outcome)"
         failed=$((failed + 1))
       fi
-    elif [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ -z "$(grep '^BENCH FAIL' "$log")" ]; then
+    elif [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ -z "$(grep '^BENCH FAIL' "$log")" ] &&
+         [ -z "$outside" ]; then
       result=pass
       passed=$((passed + 1))
     else
@@ -115,7 +165,8 @@ for lanes in $lanes_list; do
     printf "LANES %s %-16s %s  %s\n" "$lanes" "$run" "$result" "$figures"
     case $result in
       pass) ;;
-      *) grep -m 3 "^BENCH FAIL\|^%Error" "$log" | sed 's/^/    /' ;;
+      *) grep -m 3 "^BENCH FAIL\|^%Error" "$log" | sed 's/^/    /'
+         [ -z "$outside" ] || echo "$outside" | sed 's/^/    /' ;;
     esac
   done
 done
