@@ -34,7 +34,8 @@ configuration. Sign-off applies it to a copy of the project and passes only if
 the named run then fails. The protocol models are the two Murphi models of the
 *Bucket engine* document (``make model``, outside CI and sign-off), and the unit
 testbenches are those in ``tests/unit/``, outside sign-off. CI runs the macro
-clock and clear window testbenches, and not the others. A figure
+clock, clear window and search-path testbenches, and not the others; it also
+runs the tile's testbench at two and three lanes (``tests/lanes_run.sh``). A figure
 with a run name comes from that run in runs/README.rst. Where the coverage is
 partial, the row says so.
 
@@ -114,10 +115,17 @@ partial, the row says so.
        ``tlast`` acts after it drains.
      - Run S1 synthesized 2, 3 and 4 lanes (52,845, 67,189 and 81,455 cells),
        and the tile is built with 4, so its gearbox is never used. Not covered
-       in sign-off: the tile's testbench cannot change ``LANES``, so no run
-       exercises the gearbox. Only the search-path unit testbench
-       (``tests/unit/search_run.sh``) runs it, and it passes on the frozen RTL
-       at 3 and 2 lanes (seed 1), with a peak of 1.000 rows per lane per cycle.
+       in sign-off: the sign-off command runs the tile's testbench on the tile
+       as built. CI covers it on release 1.3's RTL (run LN1 in
+       ``runs/lanes.rst``): the tile's testbench runs all twelve runs on copies
+       whose ``rp_tile`` has ``LANES`` 2 and 3 (``make eco13-lanes``), with its
+       figures judged against their goals, and the search-path unit testbench
+       runs at 4, 3 and 2 lanes (``make eco13-search``). At three lanes all
+       twelve runs pass; at two lanes eleven pass and the latency run is a
+       listed miss (17 cycles against at most 16, with the four beats sent
+       back to back). Of sixteen one-line faults of the gearbox (run LM1,
+       outside CI), fifteen fail one of the two benches; the other passes both
+       and is argued, not proved, to change no output.
    * - DR-6
      - The core is reset while beat 2 of bucket 9 waits under back-pressure.
        The gated output register never sees the synchronous reset, so

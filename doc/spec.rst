@@ -495,8 +495,10 @@ Parameter
 ``LANES`` (2 to 4) is the only parameter. It was set after the trial
 synthesis to whichever of 2, 3 and 4 came nearest 80,000 cells. Run S1 gave
 52,845, 67,189 and 81,455 cells, so the tile is built with four lanes. The
-gearbox must still work at 2 and 3. The tile's testbench runs at four lanes
-only, so the gearbox is exercised by the unit testbenches alone.
+gearbox must still work at 2 and 3. The sign-off command runs the tile's
+testbench at four lanes only. CI also runs it on copies of the RTL whose
+``rp_tile`` has ``LANES`` set to 2 and 3 (``tests/lanes_run.sh``), and runs the
+search-path unit testbench at 4, 3 and 2 (``tests/unit/search_run.sh``).
 
 Splitters and batches
 ---------------------

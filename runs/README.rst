@@ -22,7 +22,8 @@ for the feeds a chip can build, and the estimate's calibration),
 (its first record run), ``signoff_so13.rst`` (its record run that passed),
 ``signoff_so14.rst`` (its release run, stopped by a full disk),
 ``signoff_so15.rst`` (its release run that passed), ``clear_window.rst`` (a
-core reset against a clear that has reached the core) and
+core reset against a clear that has reached the core), ``lanes.rst`` (the
+tile at two and three lanes, and faults of the gearbox) and
 ``own_checks.rst`` (the project's own checks on bad inputs). WNS is setup at SS and
 hold is at FF, both in ps, with the constraints' 5% derates and 10% on the
 typical-only macros. Before routing the figures rest on placement parasitics,

@@ -86,9 +86,10 @@ of 9, record 19 of 19 equal to SO13's (`runs/signoff_so15.rst`). A CI run on
 the same commit passed 31 of 31 steps. Release 1.3 stays buildable at
 `5345722`. Later commits add the clear window unit testbench to CI
 (`runs/clear_window.rst`; a CI run on `5d2f2a3`, which adds it, passed 32 of 32
-steps) and change documents and run records; they change
-no build input of the release, and `make signoff` still runs release 1.3's
-sign-off.
+steps), add the tile's testbench at two and three lanes and the search-path
+unit testbench to CI (`runs/lanes.rst`) and change documents and run records;
+they change no build input of the release, and `make signoff` still runs
+release 1.3's sign-off.
 
 ## Release 1.2
 
@@ -322,6 +323,11 @@ Closed, each on the runs named above:
   Another (`tests/unit/clear_window_tb.sv`, in CI) moves a core reset across
   the cycles in which a clear has reached the core before edge A+1 (DR-38),
   53 cases on release 1.3's RTL (`runs/clear_window.rst`).
+* The gearbox of the input stage, used with two and three lanes, in CI on
+  release 1.3's RTL: the tile's testbench with `LANES` 2 and 3, its figures
+  judged against their goals, and the search-path unit testbench at 4, 3 and
+  2 lanes (run LN1, CI on `2f25270`). Fifteen of sixteen one-line faults of
+  the gearbox fail one of them (run LM1; `runs/lanes.rst`, DR-5).
 * Synthesis proved equal to the RTL, and the routed netlist proved equal to the
   synthesized one in CI, register by register (`tools/README.rst`).
 * The hand-off views, read back as the chip would read them, and the
@@ -343,7 +349,15 @@ Open, and known weaknesses:
   stall the input at 24 with four lanes.
 * The latency run sends its four beats back to back. At four lanes the first
   three have left the input stage when the fourth is sent, as the interface
-  says; at two lanes they would not have, and that run is not built.
+  says; at two lanes they have not, and the run gives 17 cycles against at
+  most 16. It stays in CI as a listed miss (`make eco13-lanes`,
+  `runs/lanes.rst`), and the 16 cycles the specification gives for two lanes
+  are not measured.
+* One fault of the gearbox, a fill that also writes the slot just past the
+  rows held, changes no output: that slot holds no row and is written again
+  before it holds one. This is argued, not proved (`runs/lanes.rst`).
+* The tile at two and three lanes is simulated at RTL only: it is not
+  synthesized, laid out or signed off, and its testbench runs at seed 1.
 
 * Release 1.2's ECO left hold at +5.7 ps at FF, 3 ps less than release
   1.1's, and release 1.3's keeps it (+5.6 ps), above the flow's 5 ps margin.
@@ -400,7 +414,9 @@ netlist, and the checks of the routed layout and the views listed in
 (which first checks the base's DEF against SO7's and the patch against a fresh
 derivation) and checks that ECO's DEF against SO10's. For release 1.3 it runs
 the patched model's self-test and the sign-off command's function checks on
-the patched copy, the macro clock unit testbench, the four-state bench and the
+the patched copy, the macro clock and clear window unit testbenches, the
+tile's testbench on the patched copy built with two and three lanes, the
+search-path unit testbench at four, three and two lanes, the four-state bench and the
 reset check on it, the proof of its synthesis, the ECO on release 1.2's
 database (after checking the patch against a fresh derivation), the floorplan
 and routed checks of the ECO's layout, its proof against the patched copy's
@@ -425,6 +441,9 @@ fails on a router DRC marker, an antenna violation or negative slack that
 | `make eco13-sources`, `eco13-synth`, `eco13-patch` | release 1.3's patched copy in `build/eco_1_3/src`, its synthesis, and the patch derived again and compared with `eco/patch_1_3.tcl` |
 | `make eco13-layout` | release 1.2's ECO, its DEF checked against SO10's, then release 1.3's ECO through its final DEF, GDS, netlist and SPEF in `build/eco_1_3`, with the list of removed base cells |
 | `make eco13-clear-window` | the clear window unit testbench on release 1.3's patched copy (DR-38) |
+| `make eco13-lanes` | the tile's testbench, all twelve runs, on copies of release 1.3's patched RTL whose `rp_tile` has `LANES` 2 and 3 (`tests/lanes_run.sh`; the latency run at two lanes is a listed miss) |
+| `make eco13-search` | the search-path unit testbench (input stage and lanes) on release 1.3's patched RTL at `LANES` 4, 3 and 2 |
+| `make eco13-lanes-mutants` | one-line faults of the input stage's gearbox against the two targets above, outside CI (`runs/lanes.rst`) |
 | `make eco13-views`, `eco13-picture`, `eco13-rerouted` | release 1.3's hand-off views in `build/eco_1_3/views` with their readback, the pictures of its cells, and the nets it rerouted by cause |
 | `make layout-ir` | the project's static IR estimate of a layout under the landing feed, whole M7 and strap ends (`runs/ir_feed.rst`) |
 | `make layout-usage` | the global route's use of each layer in the lanes' rows, over their register files and over the die (`runs/grid_lanes.rst`) |
