@@ -87,7 +87,8 @@ the same commit passed 31 of 31 steps. Release 1.3 stays buildable at
 `5345722`. Later commits add the clear window unit testbench to CI
 (`runs/clear_window.rst`; a CI run on `5d2f2a3`, which adds it, passed 32 of 32
 steps), add the tile's testbench at two and three lanes and the search-path
-unit testbench to CI (`runs/lanes.rst`) and change documents and run records;
+unit testbench to CI (`runs/lanes.rst`; a CI run on `2f25270`, which adds them,
+passed 34 of 34 steps) and change documents and run records;
 they change no build input of the release, and `make signoff` still runs
 release 1.3's sign-off.
 
